@@ -5,22 +5,24 @@ set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
 # The outline is sized from the netlist: its cells, grown by what placement
-# adds, and the two banks at the planned utilization, in the shape that
-# gives the top its 2:1 outline. The core keeps two rows of margin on every
-# side for the edge pins.
+# adds, and the two banks at the planned utilization. The upright banks set
+# the height (outline.tcl). The core keeps two rows of margin on every side
+# for the edge pins.
 source [file join $flow_dir outline.tcl]
 set cell_area 0.0
 set macro_area 0.0
+set bank_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    set bank_height [expr {max($bank_height, [$master getHeight] / double($dbu))}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-lassign [slice_outline $cell_area $macro_area] sites rows
+lassign [slice_outline $cell_area $macro_area $bank_height] sites rows
 set die_width [expr {$sites * $site_width}]
 set die_height [expr {$rows * $row_height}]
 puts [format "slice outline: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
@@ -35,9 +37,9 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # HEADER BANKS
-# Both banks are turned R90, which brings their pin edge (the master's west
-# edge, M4) to the south, toward the lanes and the spine. They sit in the
-# north corners, in instance name order from the west.
+# Both banks stand upright in the north corners, in instance name order from
+# the west, with their pin edge (the master's west edge, M4) toward the lanes
+# between them: the west bank is mirrored (MY), the east one is not.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -49,11 +51,12 @@ if {[llength $banks] != 2} {
   error "expected two header banks, found [llength $banks]"
 }
 set bank_master [[lindex $banks 0] getMaster]
-set bank_width [expr {[$bank_master getHeight] / double($dbu)}]
-set bank_height [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_y [expr {$core_uy - $bank_height - 0.05}]
-place_macro_on_tracks [lindex $banks 0] [expr {$core_lx + 0.05}] $bank_y R90
-place_macro_on_tracks [lindex $banks 1] [expr {$core_ux - $bank_width - 0.05}] $bank_y R90
+place_macro_on_tracks [lindex $banks 0] [expr {$core_lx + 0.05}] $bank_y MY
+place_macro_on_tracks [lindex $banks 1] [expr {$core_ux - $bank_width - 0.05}] $bank_y R0
+set lanes_lx [expr {[[[lindex $banks 0] getBBox] xMax] / double($dbu)}]
+set lanes_ux [expr {[[[lindex $banks 1] getBBox] xMin] / double($dbu)}]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -89,12 +92,13 @@ for {set first 60} {$first + $band_tracks <= $tracks} {incr first 90} {
 puts "M6 bands: $free of $tracks tracks free"
 
 # PINS
-# Every signal port sits on the south (spine) edge on M5, as many tracks
-# apart as the edge allows, which spreads them over most of it; packed
-# closer, their wires crowd the bottom rows. Buses stay together and
-# in bit order so that the top runs them straight. The scan pins form one
-# group with each chain's input and output side by side; spreading them along
-# the edge instead would cut it into stretches too short for the 256-bit buses.
+# Every signal port sits on the south (spine) edge on M5, between the banks
+# and as many tracks apart as that stretch allows; packed closer, their
+# wires crowd the bottom rows, and below a bank they would have to turn
+# round its corner. Buses stay together and in bit order so that the top
+# runs them straight. The scan pins form one group with each chain's input
+# and output side by side; spreading them along the edge instead would cut
+# it into stretches too short for the 256-bit buses.
 set ports {}
 set buses {}
 foreach bterm [$block getBTerms] {
@@ -107,7 +111,9 @@ foreach bterm [$block getBTerms] {
     dict lappend buses $bus $name
   }
 }
-set_io_pin_constraint -pin_names $ports -region bottom:*
+set pins_lx [expr {$lanes_lx + 2.0}]
+set pins_ux [expr {$lanes_ux - 2.0}]
+set_io_pin_constraint -pin_names $ports -region bottom:$pins_lx-$pins_ux
 dict for {bus bits} $buses {
   set_io_pin_constraint -pin_names [lsort -dictionary $bits] -group -order
 }
@@ -117,7 +123,7 @@ for {set bit 0} {$bit < [llength [get_ports scan_in*]]} {incr bit} {
 }
 set_io_pin_constraint -pin_names $scan_pins -group -order
 set m5_pitch 0.048
-set spacing [expr {max(2, int($die_width / ([llength $ports] * $m5_pitch)))}]
+set spacing [expr {max(2, int(($pins_ux - $pins_lx) / ([llength $ports] * $m5_pitch)))}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance $spacing -min_distance_in_tracks
 
 report_design_area

@@ -19,9 +19,9 @@ proc microns {value} {
 }
 
 # OUTLINE
-# Two slices side by side with the channel between them and the margins to
-# the die edges, over and under the spine (outline.tcl). The slice's own
-# outline was chosen so that this comes to 2:1.
+# Two slices side by side with the channel between them, over and under the
+# spine, and the west and east ends beside both rows that bring the die to
+# 2:1 (outline.tcl).
 source [file join $flow_dir outline.tcl]
 set slices [instances_of hsb_slice]
 set slice_master [[lindex $slices 0] getMaster]
@@ -29,9 +29,8 @@ set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 set completion [instances_of fakeram7_64x256]
 set completion_master [[lindex $completion 0] getMaster]
-set die_width [expr {2 * $slice_width + $channel + 2 * $margin_x}]
-set die_height [expr {2 * $slice_height + $spine_height + 2 * $margin_y}]
-puts [format "top outline: %.2f x %.2f um, spine %.2f um" $die_width $die_height $spine_height]
+lassign [top_outline $slice_width $slice_height] die_width die_height end_room
+puts [format "top outline: %.2f x %.2f um, spine %.2f um, ends %.2f um" $die_width $die_height $spine_height $end_room]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -48,7 +47,7 @@ foreach slice $slices {
   if {![regexp {(\d+)$} [$slice getName] -> index]} {
     error "slice instance [$slice getName] has no index"
   }
-  set x [expr {$margin_x + ($index % 2) * ($slice_width + $channel)}]
+  set x [expr {$end_room + ($index % 2) * ($slice_width + $channel)}]
   if {$index / 2 == 0} {
     place_macro_on_tracks $slice $x $spine_high R0
   } else {
@@ -57,8 +56,8 @@ foreach slice $slices {
 }
 
 # DESCRIPTOR SRAMS
-# Stacked in the spine below the middle of the west slices, between the outer
-# parser to the west and the dispatcher, which their pins face (MY).
+# Stacked at the west end of the spine, between the outer parser in the west
+# end and the dispatcher, which their pins face (MY).
 set descriptor [instances_of fakeram7_128x64]
 set descriptor_master [[lindex $descriptor 0] getMaster]
 set descriptor_width [microns [$descriptor_master getWidth]]
@@ -66,7 +65,7 @@ set descriptor_height [microns [$descriptor_master getHeight]]
 # They stand 1 um apart: abutted, the first read pin of the upper SRAM sits
 # beside the lower one's obstruction and its wire breaks M4 spacing.
 set descriptor_gap 1.0
-set x [expr {$margin_x + $slice_width / 2 - $descriptor_width / 2}]
+set x $end_room
 set y [expr {$spine_middle - $descriptor_height - $descriptor_gap / 2}]
 foreach sram $descriptor {
   place_macro_on_tracks $sram $x $y MY
@@ -75,31 +74,52 @@ foreach sram $descriptor {
 
 # COMPLETION SRAMS
 # Upright, since turned pins would need V4 cuts closer than the rule allows.
-# The two face each other across a 24 um channel that holds the retire
-# logic, their read and write registers and the fan-out of 2 x 521 pins.
-# East of them 30 um remain for the APB registers and the east pins.
+# They are stacked against the east edge of the east end, about the spine's
+# middle, with their pins toward the retire logic to their west (R0). That
+# end has no slice beside it, so the retire logic and the metadata registers
+# spread north and south of the spine, and the metadata pins sit north and
+# south of the stack, where no SRAM lies between them and their registers.
+# Across the spine, 24 um apart, the SRAMs left only M6 for every wire that
+# passed them, and global routing at placement overflowed on 240 edges.
 set completion_width [microns [$completion_master getWidth]]
 set completion_height [microns [$completion_master getHeight]]
-set retire_channel 24.0
-set east_room 30.0
-set y [expr {$spine_middle - $completion_height / 2}]
-set east_x [expr {$die_width - $east_room - $completion_width}]
-set west_x [expr {$east_x - $retire_channel - $completion_width}]
-place_macro_on_tracks [lindex $completion 0] $west_x $y MY
-place_macro_on_tracks [lindex $completion 1] $east_x $y R0
+set completion_gap 1.0
+set x [expr {$die_width - $core_margin - 1.0 - $completion_width}]
+set y [expr {$spine_middle - $completion_height - $completion_gap / 2}]
+foreach sram $completion {
+  place_macro_on_tracks $sram $x $y R0
+  set y [expr {$y + $completion_height + $completion_gap}]
+}
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # ROWS AND TAPS
-# Only the spine keeps rows. The channel and the margins around the slices
-# stay free for wires, and cells there would sit far from all they serve.
+# The spine keeps its rows, and beside the slice rows so do the west and
+# east ends, up to 2 um from the slices. The channel and the margins over
+# and under the slices stay free for wires, and cells there would sit far
+# from all they serve.
+set row_gap 2.0
+set west_end [expr {round(($end_room - $row_gap) * $dbu)}]
+set east_end [expr {round(($die_width - $end_room + $row_gap) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($spine_low * $dbu) || [$box yMax] > round($spine_high * $dbu)} {
-    odb::dbRow_destroy $row
+  if {[$box yMin] >= round($spine_low * $dbu) && [$box yMax] <= round($spine_high * $dbu)} {
+    continue
   }
+  set name [$row getName]
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] row_x row_y
+  set sites [$row getSiteCount]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($west_end - $row_x) / $step}]
+  set east_first [expr {($east_end - $row_x + $step - 1) / $step}]
+  odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+  odb::dbRow_create $block ${name}_east $site [expr {$row_x + $east_first * $step}] $row_y $orient \
+    HORIZONTAL [expr {$sites - $east_first}] $step
 }
 set halo 1.0
 tapcell -distance 25 \
@@ -107,9 +127,8 @@ tapcell -distance 25 \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
 # PIN PLACES
-# Pins stand on every second track. In front of the spine they use M4. In
-# front of a slice they use M6 inside the slice's bands, which its abstract
-# shows as gaps in its M6 obstruction; a mirrored slice has its bands mirrored.
+# Pins stand on every second M4 track along the west and east edges, in
+# front of the ends, whose logic takes them.
 proc track_places {layer low high} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   lassign [$grid getGridPatternY 0] origin count pitch
@@ -121,96 +140,73 @@ proc track_places {layer low high} {
   return $places
 }
 
-proc band_places {slice} {
-  set master [$slice getMaster]
-  set gaps {}
-  set edge 0
-  set obstructions {}
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M6"} {
-      lappend obstructions [list [$box yMin] [$box yMax]]
-    }
-  }
-  foreach obstruction [lsort -integer -index 0 $obstructions] {
-    lassign $obstruction low high
-    if {$low > $edge} {
-      lappend gaps [list $edge $low]
-    }
-    set edge [expr {max($edge, $high)}]
-  }
-  set origin_y [[$slice getBBox] yMin]
-  set height [$master getHeight]
-  set pitch 64
-  set places {}
-  foreach gap $gaps {
-    lassign $gap low high
-    if {[$slice getOrient] eq "MX"} {
-      lassign [list [expr {$height - $high}] [expr {$height - $low}]] low high
-    }
-    lappend places {*}[track_places M6 [expr {$origin_y + $low + $pitch}] [expr {$origin_y + $high - $pitch}]]
-  }
-  return $places
-}
+set core_ly [[$block getCoreArea] yMin]
+set core_uy [[$block getCoreArea] yMax]
+set edge_places [track_places M4 [expr {$core_ly + round(1.0 * $dbu)}] [expr {$core_uy - round(1.0 * $dbu)}]]
+set middle [expr {round($spine_middle * $dbu)}]
+set edge_places [lsort -integer -index 2 [lmap place $edge_places {list {*}$place [expr {abs([lindex $place 1] - $middle)}]}]]
 
-set spine_places [track_places M4 [expr {round(($spine_low + 1.0) * $dbu)}] [expr {round(($spine_high - 1.0) * $dbu)}]]
-set column_slices {0 {} 1 {}}
-foreach slice $slices {
-  regexp {(\d+)$} [$slice getName] -> index
-  dict lappend column_slices [expr {$index % 2}] $slice
+# No pin stands in front of a macro within 5 um of its edge, since its wire
+# would have to go around the macro.
+proc edge_free {places edge_x} {
+  set reach [expr {round(5.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set fronts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && ([$box xMin] - $edge_x <= $reach && $edge_x - [$box xMax] <= $reach)} {
+      lappend fronts [list [$box yMin] [$box yMax]]
+    }
+  }
+  lmap place $places {
+    set y [lindex $place 1]
+    set blocked 0
+    foreach front $fronts {
+      if {$y >= [lindex $front 0] - $reach && $y <= [lindex $front 1] + $reach} {
+        set blocked 1
+      }
+    }
+    if {$blocked} continue
+    set place
+  }
 }
 
 # PINS
 # Ingress, its clock and reset, and the scan inputs on the west edge;
-# metadata, APB and the scan outputs on the east edge. The wide data buses
-# take the band places first, nearest the spine, so that they reach the
-# spine over the slices and leave the spine's own horizontal tracks to its
-# logic. The other pins take the spine places nearest its middle. Each group
-# takes its places in bit order from south to north.
+# metadata, APB and the scan outputs on the east edge. Each group takes the
+# free places nearest the spine's middle and puts its bits in order from
+# south to north. The control pins go first, then the scan pins, whose
+# mission-mode paths cross the die from the west slices' chains within a
+# tenth of the cycle, then the data buses, which have registers at the edge.
 set edges [dict create \
-  west {0 {rx_axis_tdata* rx_axis_tkeep*} {rx_axis_tlast rx_axis_tuser rx_axis_tvalid clk rst_n scan_en test_mode scan_in*}} \
-  east {1 {md_data*} {md_valid md_ready apb_* pclk presetn scan_out*}}]
-set middle [expr {round($spine_middle * $dbu)}]
-proc by_reach {places} {
-  global middle
-  lsort -integer -index 2 [lmap place $places {list {*}$place [expr {abs([lindex $place 1] - $middle)}]}]
-}
+  west {{rx_axis_tlast rx_axis_tuser rx_axis_tvalid clk rst_n scan_en test_mode} {scan_in*} {rx_axis_tdata* rx_axis_tkeep*}} \
+  east {{md_valid md_ready pclk presetn apb_*} {scan_out*} {md_data*}}]
 set placed {}
-dict for {edge plan} $edges {
-  lassign $plan column band_patterns spine_patterns
-  set band_free {}
-  foreach slice [dict get $column_slices $column] {
-    lappend band_free {*}[band_places $slice]
-  }
-  set band_free [by_reach $band_free]
-  set spine_free [by_reach $spine_places]
-  set x [expr {$column == 0 ? 0.0 : $die_width}]
+dict for {edge groups} $edges {
+  set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+  set free [edge_free $edge_places [expr {round($x * $dbu)}]]
   set count 0
-  foreach {patterns first second} [list $band_patterns band_free spine_free $spine_patterns spine_free band_free] {
+  foreach patterns $groups {
+    set names {}
     foreach pattern $patterns {
-      set names {}
       foreach port [lsort -dictionary [lmap port [get_ports $pattern] {get_property $port name}]] {
         if {![dict exists $placed $port]} {
           lappend names $port
           dict set placed $port 1
         }
       }
-      set from_first [expr {min([llength $names], [llength [set $first]])}]
-      set places [lrange [set $first] 0 [expr {$from_first - 1}]]
-      set $first [lrange [set $first] $from_first end]
-      set from_second [expr {[llength $names] - $from_first}]
-      if {$from_second > [llength [set $second]]} {
-        error "$edge edge: no room for $pattern"
-      }
-      lappend places {*}[lrange [set $second] 0 [expr {$from_second - 1}]]
-      set $second [lrange [set $second] $from_second end]
-      foreach name $names place [lsort -integer -index 1 $places] {
-        lassign $place layer y
-        place_pin -pin_name $name -layer $layer -location [list $x [microns $y]] -force_to_die_boundary
-      }
-      incr count [llength $names]
     }
+    if {[llength $names] > [llength $free]} {
+      error "$edge edge: no room for $patterns"
+    }
+    set places [lsort -integer -index 1 [lrange $free 0 [expr {[llength $names] - 1}]]]
+    set free [lrange $free [llength $names] end]
+    foreach name $names place $places {
+      lassign $place layer y
+      place_pin -pin_name $name -layer $layer -location [list $x [microns $y]] -force_to_die_boundary
+    }
+    incr count [llength $names]
   }
-  puts "$edge edge: $count pins, [llength $band_free] band and [llength $spine_free] spine places left"
+  puts "$edge edge: $count pins, [llength $free] places left"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {

@@ -1,12 +1,10 @@
 # OUTLINE PLAN
 # Both levels share these sizes. The top is two slices side by side above
-# and two below a horizontal spine, 2:1 overall, so the slice outline follows
-# from its area and from the spine, channel and margins around it.
+# and two below a horizontal spine, 2:1 overall.
 set site_width 0.054
 set row_height 0.27
 set core_margin [expr {2 * $row_height}]
 set channel 10.2                                  ;# between west and east slices
-set margin_x 3.0                                  ;# slice to the west and east die edges
 set margin_y [expr {10 * $row_height}]            ;# slice to the north and south die edges
 set spine_height [expr {240 * $row_height}]       ;# see below
 set slice_utilization 0.54
@@ -18,22 +16,38 @@ set placement_growth 1.2                          ;# scan twins, port buffers an
 # at placement overflowed on 22,700 edges with a 51.8 um spine, 1,340 at
 # 60.5 um and 345 at 64.8 um.
 
+# The header banks stand upright at the slice's west and east ends. Their
+# pins lie on M4 rows, which the router reaches straight from the lanes;
+# turned, every pin needed a via into the banks' M4 obstruction and the
+# routed slice kept over 1,200 violations at the bank pins. An upright bank
+# is 84 um tall, so it sets the slice height: the bank, ten rows below it for
+# the lanes' wires around its corner, and the core margins, 88.02 um
+# (326 rows). The width then follows from the area at the planned
+# utilization, about 169 um for the first netlist.
+set bank_clearance [expr {10 * $row_height}]
+
 # Returns {sites rows} of the slice die. Utilization counts the cells, taps
-# and macros over the core. With the top at 2:1,
-#   2 W + channel + 2 margin_x = 2 (2 H + spine + 2 margin_y),
-# so W = 2 H + k, and the core (W - m)(H - m), m being both core margins,
-# must hold the area.
-proc slice_outline {cell_area macro_area} {
-  global site_width row_height core_margin channel margin_x margin_y spine_height
+# and macros over the core.
+proc slice_outline {cell_area macro_area bank_height} {
+  global site_width row_height core_margin bank_clearance
   global slice_utilization placement_growth
   set area [expr {($macro_area + $placement_growth * $cell_area) / $slice_utilization}]
-  set k [expr {$spine_height + 2 * $margin_y - $channel / 2 - $margin_x}]
-  set m [expr {2 * $core_margin}]
-  set a 2.0
-  set b [expr {$k - $m - 2 * $m}]
-  set c [expr {-$m * ($k - $m) - $area}]
-  set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-  set rows [expr {int(ceil($height / $row_height))}]
-  set sites [expr {int(ceil((2 * $rows * $row_height + $k) / $site_width))}]
+  set rows [expr {int(ceil(($bank_height + $bank_clearance + 2 * $core_margin) / $row_height))}]
+  set core_height [expr {$rows * $row_height - 2 * $core_margin}]
+  set sites [expr {int(ceil(($area / $core_height + 2 * $core_margin) / $site_width))}]
   list $sites $rows
+}
+
+# Two slices and the channel fall about 145 um short of the width that a
+# 2:1 outline needs at their height. The rest goes to the west and east
+# ends of the top, beside both slice rows, where the ingress and outer
+# parser (west) and the retire, metadata and APB logic (east) sit next to
+# their pins. With 88 um slices the die is 492.5 x 246.2 um and each end
+# is about 72 um wide.
+proc top_outline {slice_width slice_height} {
+  global channel spine_height margin_y site_width
+  set die_height [expr {2 * $slice_height + $spine_height + 2 * $margin_y}]
+  set end_room [expr {ceil(($die_height - $slice_width - $channel / 2) / $site_width) * $site_width}]
+  set die_width [expr {2 * $slice_width + $channel + 2 * $end_room}]
+  list $die_width $die_height $end_room
 }
