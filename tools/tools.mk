@@ -66,6 +66,10 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in \
 # $(1) file list, $(2) bench top, $(3) seed, $(4) more words
 four_state = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 
+# SCAN FLUSH
+# $(1) file list
+scan_flush_sim = $(POPPY) sim -f $(1) --top hsb_scan_flush_tb --seed 1 -nospecify --threads $(THREADS)
+
 # PLACED NETLIST
 # $(1) checkpoint, $(2) netlist
 placed_netlist = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2:.v=.tcl) \
@@ -77,3 +81,12 @@ layout_stage = mkdir -p $(2) && env PLATFORM_DIR=$(KIT) RESULTS_DIR=$(2) DESIGN_
 	SDC_FILE=constraints/$(1).func.sdc $(5) \
 	$(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(2)/$(notdir $(basename $(4))).log $(4) > /dev/null \
 	|| { tail -30 $(2)/$(notdir $(basename $(4))).log; exit 1; }
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics in one session, at one corner in one mode. The run's
+# summary line is shown whether it passes or not, and a stale report is removed first so that it can't
+# stand in for the run.
+# $(1) corner (ss or ff), $(2) mode, $(3) report folder, $(4) input files as variables
+flat_timing = mkdir -p $(3) && rm -f $(3)/$(1)_$(2).txt && { env PLATFORM_DIR=$(KIT) CORNER=$(1) MODE=$(2) REPORT_DIR=$(3) $(4) \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(3)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null; \
+	status=$$?; grep -hs '^FLAT ' $(3)/$(1)_$(2).txt || tail -5 $(3)/$(1)_$(2).log; test $$status -eq 0; }
