@@ -27,10 +27,12 @@ TOP_GRID_LAYERS = ("M8", "M9")
 TOP_WEST = ("rx_axis_*", "clk", "rst_n", "scan_in*")
 TOP_EAST = ("md_*", "apb_*", "pclk", "presetn", "scan_out*")
 SLICE_PIN_LAYER = "M5"
-SRAM_SLICE = "fakeram_256x128"
-SRAM_UPRIGHT = "fakeram7_64x256"
+SLICE_SRAMS = {"fakeram_256x128": 2}
+TOP_SRAMS = {"fakeram7_128x64": 2, "fakeram7_64x256": 2}
 SLICE_MASTER = "hsb_slice"
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP", "FILL")
+CLOCK_GATE = "ICG"
+LIBERTY_CORNER = "SS"
 TAP = "TAPCELL"
 EDGE_TOLERANCE = 0.01
 
@@ -296,28 +298,52 @@ def master_pin_edge(master):
     return edge
 
 
+# Each SRAM's pins must face the logic that it serves. Both floorplans put that logic between the
+# SRAMs and the die's vertical middle line (the lanes between the header banks, the dispatcher east
+# of the descriptor SRAMs, the retire logic west of the completion SRAMs), so the pin edge is judged
+# against that line. A pin edge that faces east or west also keeps the SRAM upright.
+def sram_facing(design, library, counts):
+    middle = (design.die[0] + design.die[2]) / 2
+    placed = []
+    problems = []
+    for master_name, count in counts.items():
+        found = sorted((c for c in design.components.values() if c.master == master_name), key=lambda c: c.name)
+        if len(found) != count:
+            problems.append(f"{len(found)} {master_name}, expected {count}")
+        if not found:
+            continue
+        if master_name not in library.macros:
+            raise CheckError(f"no LEF for {master_name}")
+        master = library.macros[master_name]
+        edge = master_pin_edge(master)
+        for c in found:
+            width, _ = physdb.orient_size(c.orient, master.width, master.height)
+            centre = c.x + width / 2
+            pins = physdb.edge_after(c.orient, edge)
+            if abs(centre - middle) < EDGE_TOLERANCE:
+                problems.append(f"{c.name} on the middle line")
+                continue
+            side = "west" if centre < middle else "east"
+            placed.append((c, side, pins))
+            if pins != {"west": "east", "east": "west"}[side]:
+                problems.append(f"{c.name} {c.orient} in the {side} half with pins {pins}")
+    return placed, problems
+
+
 def check_macros_slice(design, library, report):
-    banks = [c for c in design.components.values() if c.master == SRAM_SLICE]
-    if len(banks) != 2:
-        report.check("macro orientation", False, f"found {len(banks)} {SRAM_SLICE}, expected 2")
-        return
-    edge = master_pin_edge(library.macros[SRAM_SLICE])
-    wrong = [f"{c.name} {c.orient} (pins {physdb.edge_after(c.orient, edge)})" for c in banks
-             if physdb.edge_after(c.orient, edge) != "south"]
-    report.check("macro orientation", not wrong,
-                 ", ".join(f"{c.name} {c.orient}" for c in banks) + " with pins to the south (spine)"
-                 + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+    placed, problems = sram_facing(design, library, SLICE_SRAMS)
+    sides = sorted(side for _, side, _ in placed)
+    if len(sides) == 2 and sides[0] == sides[1]:
+        problems.append(f"both banks in the {sides[0]} half")
+    text = ", ".join(f"{c.name} {c.orient} {side} with pins {pins}" for c, side, pins in placed)
+    report.check("macro orientation", not problems,
+                 (text or "no header SRAM placed") + " (pins toward the lanes in the middle)"
+                 + (f"; wrong: {', '.join(problems)}" if problems else ""))
 
 
 def check_macros_top(design, library, report):
-    problems = []
+    placed, problems = sram_facing(design, library, TOP_SRAMS)
     comps = design.components.values()
-    upright = [c for c in comps if c.master == SRAM_UPRIGHT]
-    if len(upright) != 2:
-        problems.append(f"{len(upright)} {SRAM_UPRIGHT}, expected 2")
-    for c in upright:
-        if c.orient not in ("N", "FN"):
-            problems.append(f"{c.name} {c.orient} is not upright")
     slices = [c for c in comps if c.master == SLICE_MASTER]
     if len(slices) != 4:
         problems.append(f"{len(slices)} {SLICE_MASTER}, expected 4")
@@ -330,8 +356,11 @@ def check_macros_top(design, library, report):
             problems.append(f"{c.name} north but {c.orient}")
         if not north and c.orient != "FS":
             problems.append(f"{c.name} south but {c.orient}")
-    text = ", ".join(f"{c.name} {c.orient}" for c in sorted(upright + slices, key=lambda c: c.name))
-    report.check("macro orientation", not problems, text + (f"; wrong: {', '.join(problems)}" if problems else ""))
+    text = ", ".join([f"{c.name} {c.orient} pins {pins}" for c, _, pins in placed]
+                     + [f"{c.name} {c.orient}" for c in sorted(slices, key=lambda c: c.name)])
+    report.check("macro orientation", not problems,
+                 text + " (SRAM pins toward the middle, slices R0 north and MX south)"
+                 + (f"; wrong: {', '.join(problems)}" if problems else ""))
 
 
 def check_channels(design, library, report):
@@ -473,12 +502,65 @@ def check_slvt(design, library, report):
                  f"{slvt} of {len(cells)} cells ({100 * share:.1f}%, at most {100 * SLVT_SHARE:.0f}%)")
 
 
+# BUFFERS AND INVERTERS
+# Repair can put any buffer or inverter into a chain or a clock net. Such a cell has one signal
+# input and one signal output in its LEF, and the Liberty function of the output tells a buffer
+# from an inverter.
+LIBERTY_ITEM = re.compile(r'\bcell\s*\(\s*"?(\w+)"?\s*\)|\bpin\s*\(\s*"?(\w+)"?\s*\)|\bfunction\s*:\s*"([^"]*)"')
+
+
+def default_liberty():
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        raise CheckError("FLOW_HOME is not set, so no Liberty can be read")
+    pattern = os.path.join(home, "platforms", "asap7", "lib", "NLDM", f"asap7sc7p5t_*_{LIBERTY_CORNER}_*.lib*")
+    paths = glob.glob(pattern)
+    if not paths:
+        raise CheckError(f"no Liberty matches {pattern}")
+    # Smallest first: buffers and inverters sit in the small files, so reading usually stops there.
+    return sorted(paths, key=os.path.getsize)
+
+
+def buffer_cells(design, library, liberty):
+    wanted = {}
+    for name in {c.master for c in design.components.values()}:
+        master = library.macros.get(name)
+        if master is None or not (master.kind or "").startswith("CORE"):
+            continue
+        signal = [p for p in master.pins.values() if p.use not in ("POWER", "GROUND")]
+        inputs = [p.name for p in signal if p.direction == "INPUT"]
+        outputs = [p.name for p in signal if p.direction == "OUTPUT"]
+        if len(signal) == 2 and len(inputs) == 1 and len(outputs) == 1:
+            wanted[name] = (inputs[0], outputs[0])
+    functions = {}
+    for path in liberty:
+        if all(name in functions for name in wanted):
+            break
+        cell = pin = None
+        for match in LIBERTY_ITEM.finditer(physdb.read_text(path)):
+            if match.group(1):
+                cell, pin = match.group(1), None
+            elif match.group(2):
+                pin = match.group(2)
+            elif cell in wanted and pin == wanted[cell][1]:
+                functions[cell] = re.sub(r"[\s()]", "", match.group(3))
+    cells = {}                   # master -> (input, output, 1 if it inverts)
+    for name, (source, sink) in wanted.items():
+        function = functions.get(name)
+        if function == source:
+            cells[name] = (source, sink, 0)
+        elif function in (f"!{source}", f"{source}'"):
+            cells[name] = (source, sink, 1)
+    return cells
+
+
 # SCAN CHAINS
 
 class Netlist:
-    def __init__(self, design, library):
+    def __init__(self, design, library, buffers):
         self.design = design
         self.library = library
+        self.buffers = buffers
         self.net_of = {}         # (instance, pin) -> net
         for net, conns in design.nets.items():
             for inst, pin in conns:
@@ -514,40 +596,42 @@ class Netlist:
             if cell == "PIN":
                 return pin
             master = self.master(cell)
-            if master.startswith("ICG"):
+            if master.startswith(CLOCK_GATE):
                 net = self.net_of.get((cell, "CLK"))
-            elif master.startswith(("BUF", "INV", "CKINV", "HB")):
-                net = self.net_of.get((cell, "A"))
+            elif master in self.buffers:
+                net = self.net_of.get((cell, self.buffers[master][0]))
             else:
                 return None
         return None
 
+    # Returns the scan inputs and scan outputs that the net reaches, each with the number of
+    # inverters on the way.
     def next_stop(self, net):
-        # Repair may put buffers or inverter pairs into a chain, so they are followed.
         stops = []
         seen = set()
-        todo = [net]
+        todo = [(net, 0)]
         while todo:
-            current = todo.pop()
+            current, inversions = todo.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in self.design.nets.get(current, []):
                 if inst == "PIN":
                     if pin.startswith("scan_out") and self.direction(inst, pin) == "OUTPUT":
-                        stops.append(("PIN", pin))
+                        stops.append(("PIN", pin, inversions))
                     continue
                 if self.direction(inst, pin) != "INPUT":
                     continue
                 master = self.master(inst)
                 if pin == "SI":
-                    stops.append((inst, pin))
+                    stops.append((inst, pin, inversions))
                 elif master == SLICE_MASTER and pin.startswith("scan_in"):
-                    stops.append((inst, pin))
-                elif master.startswith(("BUF", "HB", "INV")) and pin == "A":
-                    out = self.net_of.get((inst, "Y"))
+                    stops.append((inst, pin, inversions))
+                elif master in self.buffers and pin == self.buffers[master][0]:
+                    _, output, inverts = self.buffers[master]
+                    out = self.net_of.get((inst, output))
                     if out:
-                        todo.append(out)
+                        todo.append((out, inversions + inverts))
         return stops
 
 
@@ -556,7 +640,7 @@ def check_scan(design, library, settings, level, report):
     if not design.nets:
         report.broken("scan chains", "the DEF has no NETS")
         return
-    netlist = Netlist(design, library)
+    netlist = Netlist(design, library, buffer_cells(design, library, default_liberty()))
     problems = []
 
     # the slices' own chains pass through the top
@@ -566,9 +650,9 @@ def check_scan(design, library, settings, level, report):
         stops = netlist.next_stop(net) if net else []
         if len(stops) != 1 or stops[0][0] == "PIN" or design.components[stops[0][0]].master != SLICE_MASTER:
             continue
-        inst, pin = stops[0]
+        inst, pin, _ = stops[0]
         out = netlist.net_of.get((inst, pin.replace("scan_in", "scan_out")))
-        if not out or netlist.next_stop(out) != [("PIN", f"scan_out[{bit}]")]:
+        if not out or [stop[:2] for stop in netlist.next_stop(out)] != [("PIN", f"scan_out[{bit}]")]:
             problems.append(f"{inst}/{pin.replace('scan_in', 'scan_out')} does not reach scan_out[{bit}]")
         passed.append(bit)
     plan = scan_plan(settings, [b for b in scan_bits(design) if b not in passed])
@@ -577,6 +661,8 @@ def check_scan(design, library, settings, level, report):
     unscanned = sorted(c for c in flops if not design.components[c].master.startswith("SDF"))
     on_chain = set()
     lengths = []
+    inverters = 0
+    inverted = 0
     for domain, bits in plan.items():
         for bit in bits:
             port = f"scan_in[{bit}]"
@@ -585,6 +671,7 @@ def check_scan(design, library, settings, level, report):
                 continue
             net = netlist.net_of.get(("PIN", port))
             count = 0
+            inversions = 0
             domains = set()
             ended = None
             for _ in range(100000):
@@ -592,7 +679,9 @@ def check_scan(design, library, settings, level, report):
                 if len(stops) != 1:
                     problems.append(f"chain {bit} splits or stops after {count} flops ({len(stops)} next pins)")
                     break
-                inst, pin = stops[0]
+                inst, pin, crossed = stops[0]
+                inverters += crossed
+                inversions += crossed
                 if inst == "PIN":
                     ended = pin
                     break
@@ -602,7 +691,12 @@ def check_scan(design, library, settings, level, report):
                 on_chain.add(inst)
                 count += 1
                 domains.add(netlist.clock_port(inst))
-                net = netlist.net_of.get((inst, "QN")) or netlist.net_of.get((inst, "Q"))
+                # The kit's scan flops shift out through QN, which inverts.
+                if (inst, "QN") in netlist.net_of:
+                    net = netlist.net_of[(inst, "QN")]
+                    inversions += 1
+                else:
+                    net = netlist.net_of.get((inst, "Q"))
             if ended is None:
                 continue
             if ended != f"scan_out[{bit}]":
@@ -610,6 +704,7 @@ def check_scan(design, library, settings, level, report):
             if domains != {domain}:
                 problems.append(f"chain {bit} clocks {sorted(d or '?' for d in domains)}, planned {domain}")
             lengths.append(count)
+            inverted += inversions % 2
     off = sorted(flops - on_chain - set(unscanned))
     if unscanned:
         problems.append(f"{len(unscanned)} flops not swapped to scan, first {unscanned[0]}")
@@ -625,7 +720,8 @@ def check_scan(design, library, settings, level, report):
     if level == "top" and not passed:
         problems.append("no slice chain passes through the top")
     detail = (f"{len(lengths)} chains, {len(on_chain)} flops, longest {longest} (at most {CHAIN_LIMIT}), "
-              f"bits {'; '.join(f'{d} {bit_ranges(b)}' for d, b in plan.items())}")
+              f"bits {'; '.join(f'{d} {bit_ranges(b)}' for d, b in plan.items())}, "
+              f"{inverters} inverters on the chains, {inverted} chains inverted end to end")
     if passed:
         detail += f", {len(passed)} slice chains passed through ({bit_ranges(passed)})"
     report.check("scan chains", not problems, detail + (f"; wrong: {'; '.join(problems[:5])}" if problems else ""))

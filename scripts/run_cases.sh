@@ -71,6 +71,14 @@ expect targets_slice_bad fail \
   "FAIL SLVT share: 2 of 5 cells" \
   "PASS placed" "TARGETS FAIL" -- \
   python3 scripts/check_targets.py --level slice --def $targets/slice_bad.def --settings $targets/slice_bad.tcl
+expect targets_slice_good pass \
+  "PASS macro orientation: u_bank.u_high.u_ram FN west with pins east, u_bank.u_low.u_ram N east with pins west" \
+  "PASS scan chains: 1 chains, 3 flops" "3 inverters on the chains" "TARGETS PASS" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_good.def --settings $targets/slice_good.tcl
+expect targets_turned_bank fail \
+  "FAIL macro orientation" "wrong: u_bank.u_low.u_ram FN in the east half with pins east" \
+  "PASS scan chains" "TARGETS FAIL" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_turned_bank.def --settings $targets/slice_good.tcl
 expect targets_cut_short fail "FAIL input: cannot check" "no END DESIGN" -- \
   python3 scripts/check_targets.py --level slice --def $targets/cut_short.def --settings $targets/slice_bad.tcl
 expect targets_no_settings fail "FAIL input: cannot check" -- \
