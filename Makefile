@@ -226,12 +226,41 @@ sim:
 # FOUR-STATE RESET SIMULATION
 # Both levels from an all-unknown start on the RTL, and on the synthesized netlists
 FOURSTATE := $(BUILD)/fourstate
+SLICE_FINAL := $(BUILD)/$(SLICE)/final/$(SLICE).v
+TOP_FINAL := $(BUILD)/$(TOP)/final/$(TOP).v
+.PHONY: fourstate-final scan-flush cases-scan
 fourstate:
 	scripts/fourstate.sh rtl $(FOURSTATE)/rtl -- $(call four_state,$(FOURSTATE)/rtl/files.f,hsb_reset_x_tb,1,)
 
 fourstate-netlist: synth-slice synth-top
 	scripts/fourstate.sh netlist $(FOURSTATE)/netlist $(SLICE_SYNTH)/$(SLICE).v $(TOP_SYNTH)/$(TOP).v -- \
 	  $(call four_state,$(FOURSTATE)/netlist/files.f,hsb_reset_x_tb,1,-nospecify)
+
+# The same on the final netlists, with their clock trees, scan chains and physical-only cells
+fourstate-final: $(SLICE_FINAL) $(TOP_FINAL)
+	scripts/fourstate.sh netlist $(FOURSTATE)/final $(SLICE_FINAL) $(TOP_FINAL) -- \
+	  $(call four_state,$(FOURSTATE)/final/files.f,hsb_reset_x_tb,1,-nospecify --threads $(THREADS))
+
+# SCAN FLUSH
+# A pattern through every chain of each final netlist in shift mode. The chain counts are the
+# plan's, and the stitch reports give each chain's length and order.
+SCAN_FLUSH := $(BUILD)/scan_flush
+SLICE_CHAINS := 18
+TOP_CHAINS := 92
+SLICE_STITCH := $(SLICE_LAYOUT)/reports/scan_chains.txt
+TOP_STITCH := $(TOP_LAYOUT)/reports/scan_chains.txt
+
+scan-flush: $(SLICE_FINAL) $(TOP_FINAL)
+	scripts/scan_flush.sh slice $(SCAN_FLUSH)/slice $(SLICE_CHAINS) $(SLICE_FINAL) $(SLICE_STITCH) -- \
+	  $(call scan_flush_sim,$(SCAN_FLUSH)/slice/files.f)
+	scripts/scan_flush.sh top $(SCAN_FLUSH)/top $(TOP_CHAINS) $(TOP_FINAL) $(TOP_STITCH) $(SLICE_FINAL) $(SLICE_STITCH) -- \
+	  $(call scan_flush_sim,$(SCAN_FLUSH)/top/files.f)
+
+# The scan flush and the four-state simulation of the final netlists must fail on the broken
+# copies that tests/cases/scan_flush/ makes of them.
+cases-scan: $(SLICE_FINAL) $(TOP_FINAL)
+	scripts/run_scan_cases.sh $(BUILD)/cases/scan_flush $(SLICE_FINAL) $(SLICE_STITCH) $(TOP_FINAL) $(TOP_STITCH) \
+	  -- $(call scan_flush_sim,@FILES@) -- $(call four_state,@FILES@,hsb_reset_x_tb,1,-nospecify --threads $(THREADS))
 
 # OWN CHECKS ON BAD INPUTS
 # Each own check must fail on its bad input under tests/cases/.
@@ -275,7 +304,7 @@ ir-estimate: place-slice place-top
 	cmp $(IR_REPORTS)/hsb_top.bumps.toml signoff/$(TOP).bumps.toml || { echo "signoff/$(TOP).bumps.toml is stale: make bumps"; exit 1; }
 	python3 scripts/ir_estimate.py --level top --def $(TOP_LAYOUT)/2_grid.def --block $(SLICE)=$(SLICE_LAYOUT)/2_grid.def \
 	  --placed $(TOP)=$(TOP_LAYOUT)/6_place.def --placed $(SLICE)=$(SLICE_LAYOUT)/6_place.def \
-	  --sources signoff/$(TOP).toml --report $(IR_REPORTS)/hsb_top.txt
+	  --sources signoff/$(TOP).bumps.toml --report $(IR_REPORTS)/hsb_top.txt
 
 # Feed points of the bump sites for sign-off's IR analysis, generated from the top's grid
 bumps: place-top
@@ -292,6 +321,40 @@ pictures: finish-slice finish-top
 	  SLICE_LEF=$(BUILD)/$(SLICE)/views/$(SLICE).lef PICTURE_PREFIX=runs/pictures/$(TOP) \
 	  openroad -no_splash -no_init -exit flow/picture.tcl >> $(BUILD)/pictures.log 2>&1
 	rm -f runs/pictures/*_congestion.png runs/pictures/$(TOP)_grid.png
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, the slices as real modules, in one session for each corner
+# and mode. The slice's own final report is what the timing inside each copy is compared with.
+.PHONY: flat-timing cases-flat
+FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_RUNS := ss_func ss_shift ff_func ff_shift
+FLAT_FINALS := $(call final_files,$(SLICE)) $(call final_files,$(TOP))
+SLICE_FINISH_TIMING := $(SLICE_LAYOUT)/reports/finish_timing.txt
+flat_files = SDC_FILE=constraints/$(TOP).$(1).sdc TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v \
+  SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v TOP_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef \
+  SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef SLICE_TIMING=$(SLICE_FINISH_TIMING)
+flat_words = $(call flat_timing,$(firstword $(subst _, ,$(1))),$(lastword $(subst _, ,$(1))),$(FLAT_TIMING),$(call flat_files,$(lastword $(subst _, ,$(1)))))
+
+.SECONDARY: $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING)/$(run).sha)
+$(FLAT_TIMING)/%.sha: $(FLAT_FINALS) FORCE | tools-versions
+	$(call stamp,$(FLAT_FINALS) $(SLICE_FINISH_TIMING) scripts/flat_timing.tcl flow/libraries.tcl $(call level_sdc,$(TOP)),$(call flat_words,$*))
+
+$(FLAT_TIMING)/%.pass: $(FLAT_TIMING)/%.sha
+	@echo "flat timing, $*: $(FLAT_TIMING)/$*.txt"
+	@$(call flat_words,$*)
+	@touch $@
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING)/$(run).pass)
+	python3 scripts/flat_summary.py $(FLAT_TIMING) $(FLAT_RUNS)
+
+# The same run must fail on a top without its last slice and on slice parasitics cut short.
+FLAT_CASES := $(BUILD)/cases/flat_timing
+cases-flat: $(FLAT_FINALS)
+	tests/cases/flat_timing/bad_inputs.sh $(FLAT_CASES) $(BUILD)/$(TOP)/final/$(TOP).v $(BUILD)/$(SLICE)/final/$(SLICE).spef
+	! ( $(call flat_timing,ss,func,$(FLAT_CASES)/no_slice3,$(call flat_files,func) TOP_NETLIST=$(FLAT_CASES)/no_slice3.v) )
+	grep -q "ERROR no instance u_slice3 in $(TOP)" $(FLAT_CASES)/no_slice3/ss_func.txt
+	! ( $(call flat_timing,ss,func,$(FLAT_CASES)/cut_short,$(call flat_files,func) SLICE_SPEF=$(FLAT_CASES)/cut_short.spef) )
+	grep -q "ERROR [0-9]* wired nets and 0 partly annotated nets have no parasitics" $(FLAT_CASES)/cut_short/ss_func.txt
 
 # SIGN-OFF, FUNCTION
 # Lock, design and bench at both levels, and the mutants of the top's bench

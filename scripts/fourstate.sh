@@ -7,6 +7,7 @@ fail() {
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/scripts/cell_models.sh"
 mode=${1:-}
 out=${2:-}
 [ -n "$mode" ] && [ -n "$out" ] || fail "usage: fourstate.sh rtl OUT [RTL_DIR] | netlist OUT SLICE_NETLIST TOP_NETLIST -- SIMULATE..."
@@ -40,19 +41,9 @@ case "$mode" in
     for netlist in "${inputs[@]}"; do
       [ -s "$netlist" ] || fail "missing netlist $netlist"
     done
-    # The kit ships its cell models for one threshold flavour only. The others
-    # differ only in their names here, so copies are renamed for them.
-    models="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell"
-    [ -d "$models" ] || fail "no cell models in $models"
-    mkdir -p "$out/cells"
-    sources=("${inputs[@]}")
-    for model in "$models"/asap7sc7p5t_*_RVT_*.v; do
-      for flavor in R L SL; do
-        copy="$out/cells/$(basename "${model%.v}")_$flavor.v"
-        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" "$model" > "$copy" || fail "cannot copy $model"
-        sources+=("$copy")
-      done
-    done
+    cell_models "$out/cells" "${inputs[@]}" > "$out/models.txt" || fail "cannot write the cell models"
+    mapfile -t models < "$out/models.txt"
+    sources=("${inputs[@]}" "${models[@]}")
     ;;
   *)
     fail "unknown mode '$mode'"

@@ -43,8 +43,8 @@ module hsb_reset_x_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [79:0]  scan_in;
-  logic [79:0]  scan_out;
+  logic [91:0]  scan_in;
+  logic [91:0]  scan_out;
 
   hsb_top dut (
     .clk            (clk),
@@ -90,8 +90,8 @@ module hsb_reset_x_tb;
   logic         slice_slot_free;
   logic [4:0]   slice_slot_free_id;
   logic [7:0]   slice_stat_event;
-  logic [15:0]  slice_scan_in;
-  logic [15:0]  slice_scan_out;
+  logic [17:0]  slice_scan_in;
+  logic [17:0]  slice_scan_out;
 
   // Engine settings at their register reset values (ENGINE = 0x88A803D0).
   hsb_slice slice (
