@@ -368,11 +368,24 @@ early: place-slice synth-top
 	signoff run signoff/$(SLICE).toml --early $(SLICE_LAYOUT)/6_place.def
 	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v
 
+# IR COMPARISON
+# The floorplan estimate of each level against the drop of its last whole sign-off run
+.PHONY: ir-compare
+ir-compare:
+	python3 scripts/ir_compare.py --level slice --estimate $(IR_REPORTS)/hsb_slice.txt --report $(BUILD)/signoff/$(SLICE)/report.json
+	python3 scripts/ir_compare.py --level top --estimate $(IR_REPORTS)/hsb_top.txt --report $(BUILD)/signoff/$(TOP)/report.json
+
 # SIGN-OFF
-# The slice first, since the top's check reads the slice's report.
+# The sign-off command on the slice and then the top, since the top's check reads the slice's
+# report, and then our own checks of what it does not measure. Every step runs even after one
+# fails, and the target fails if any did.
+OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare
 signoff: handoff
-	signoff run signoff/$(SLICE).toml
-	signoff run signoff/$(TOP).toml
+	@status=0; \
+	signoff run signoff/$(SLICE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := sim fourstate cases signoff-function synth-slice equiv-slice place-slice integrity-slice cases-integrity \

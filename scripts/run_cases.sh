@@ -84,6 +84,18 @@ expect targets_cut_short fail "FAIL input: cannot check" "no END DESIGN" -- \
 expect targets_no_settings fail "FAIL input: cannot check" -- \
   python3 scripts/check_targets.py --level slice --def $targets/slice_bad.def --settings $targets/missing.tcl
 
+# IR COMPARISON
+# The estimate must not fall below the routed drop, and a report without the drop can't pass.
+compare=tests/cases/ir_compare
+expect ir_compare_above pass "IR COMPARE PASS: slice estimate 2.08 mV" -- \
+  python3 scripts/ir_compare.py --level slice --estimate $compare/slice_estimate.txt --report $compare/routed_low.json
+expect ir_compare_below fail "IR COMPARE FAIL: slice estimate 2.08 mV 0.330%, routed 2.45 mV" -- \
+  python3 scripts/ir_compare.py --level slice --estimate $compare/slice_estimate.txt --report $compare/routed_high.json
+expect ir_compare_no_figure fail "IR COMPARE FAIL: cannot read the routed drop" -- \
+  python3 scripts/ir_compare.py --level slice --estimate $compare/slice_estimate.txt --report $compare/routed_missing.json
+expect ir_compare_no_rail fail "has no 'top' line for both rails" -- \
+  python3 scripts/ir_compare.py --level top --estimate $compare/slice_estimate.txt --report $compare/routed_low.json
+
 # FOUR-STATE SIMULATION
 # Runs only when make gives the simulator command, with @FILES@ for the file list.
 if [ ${#simulate[@]} -gt 0 ]; then
