@@ -100,8 +100,9 @@ Findings
        pins would be 0.024 um apart against a 0.034 um rule.
      - high
      - The SRAM stays upright with its pins toward the retire logic, and the spine is made
-       taller. The plan took 52 um. As built it is 64.8 um (B1), in a 430 x 215 um
-       outline with slices of 206.9 x 72.4 um.
+       taller. The plan took 52 um. As built it is 64.8 um (B1). With the upright header
+       banks (B2) the outline is 492.5 x 246.2 um with slices of 169.0 x 88.0 um, and the
+       two completion SRAMs stand stacked at the east end of the spine.
      - trial floorplan with the macro legality check, detailed route of the spine's SRAM
        pins
    * - D7
@@ -260,8 +261,12 @@ Findings of the built design
        macro's M4 obstruction covers its whole outline. The routed slice has about 1,230
        router violations at the bank pins.
      - high
-     - Open. An upright arrangement of the two banks is being tried.
-     - detailed route of the slice, routing, DRC and LVS at sign-off
+     - Fixed. Both banks stand upright at the slice's west and east ends with their pins
+       toward the lanes between them (MY and R0), so the router reaches each pin along its
+       M4 row. An upright bank is 84 um tall, so the slice is 169.0 x 88.0 um, and the top
+       gains about 72 um at each end to stay 2:1. The routed slice has no router violation.
+     - detailed route of the slice, routing, DRC and LVS at sign-off, ``make targets``
+       (pin edge toward the lanes)
    * - B3
      - At ``LANES = 3`` the result mux's lane select could read past the record buses for
        the unused lane code, and equivalence of the synthesized slice had no answer.
