@@ -100,12 +100,23 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 # east ends, up to 2 um from the slices. The channel and the margins over
 # and under the slices stay free for wires, and cells there would sit far
 # from all they serve.
+# The ends' rows stop 60 um from the spine. The die corners lie 74 um from
+# the nearest bump of one rail, and the floorplan IR estimate found its
+# worst drop there. Within 60 um of the spine no row is farther than 54 um
+# from a bump of either rail, as in the spine itself.
 set row_gap 2.0
+set end_reach 60.0
 set west_end [expr {round(($end_room - $row_gap) * $dbu)}]
 set east_end [expr {round(($die_width - $end_room + $row_gap) * $dbu)}]
+set rows_low [expr {round(($spine_low - $end_reach) * $dbu)}]
+set rows_high [expr {round(($spine_high + $end_reach) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= round($spine_low * $dbu) && [$box yMax] <= round($spine_high * $dbu)} {
+    continue
+  }
+  if {[$box yMin] < $rows_low || [$box yMax] > $rows_high} {
+    odb::dbRow_destroy $row
     continue
   }
   set name [$row getName]
