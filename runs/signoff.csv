@@ -1,17 +1,17 @@
 name,figure,value
 hsb_slice,bench_mpps,333.4
-hsb_slice,cell_area_um2,5451.36
-hsb_slice,core_area_um2,14669
-hsb_slice,die_area_um2,14969.4
+hsb_slice,cell_area_um2,5396
+hsb_slice,core_area_um2,11333.2
+hsb_slice,die_area_um2,14877.1
 hsb_slice,excepted_endpoints,0
 hsb_slice,exceptions,4
-hsb_slice,hold_slack_ns,0.012973
+hsb_slice,hold_slack_ns,0.01363
 hsb_slice,period_ns,1
-hsb_slice,power_mw,12.8107
-hsb_slice,setup_slack_ns,0.020976
+hsb_slice,power_mw,12.7325
+hsb_slice,setup_slack_ns,0.0205
 hsb_slice,synth_cells,25411
 hsb_slice,timed_endpoints,29736
-hsb_slice,wire_length_um,376399
+hsb_slice,wire_length_um,343330
 hsb_top,bench_mpps,333.4
 hsb_top,cell_area_um2,6059.83
 hsb_top,core_area_um2,26864.3
