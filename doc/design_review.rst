@@ -254,7 +254,8 @@ Findings of the built design
        M6 and M7. Global routing at placement overflowed on 22,700 edges.
      - high
      - The spine is 64.8 um (345 overflowed edges, against 1,340 at 60.5 um), and the
-       outline is derived again as 430 x 215 um.
+       outline is derived again as 430 x 215 um, and as 492.5 x 246.2 um once the header
+       banks stood upright (B2).
      - trial floorplan, global route at placement
    * - B2
      - The header SRAMs' pins, turned R90, cannot be reached cleanly on M4, because the
@@ -283,10 +284,13 @@ Findings of the built design
      - lane-level sweep of cut lengths and length fields of every header kind against the
        reference model (12,059 cases matched, 2,169 mismatches before)
    * - B5
-     - The floorplan IR estimate of the top is 2.51% (VDD) and 2.56% (VSS) at peak against
-       its 1.9% share, and 3.43% and 3.52% in total at 1.25 times peak against 3%. The
-       worst points are slice corners at the die edge where the corner bump belongs to the
-       other net.
+     - The floorplan IR estimate of the top exceeds its 1.9% share at peak. On the first
+       outline it was 2.51% (VDD) and 2.56% (VSS), 3.43% and 3.52% in total at 1.25 times
+       peak, worst at slice corners on the die edge. With the upright banks and rows in
+       the ends up to the die corners it was 3.71% and 3.66%, worst at those corners,
+       74 um from a bump of their own rail.
      - high
-     - Open. The M8 and M9 mesh is at the kit's width and spacing limits.
+     - Open. The ends' rows now stop 60 um from the spine, and the estimate is 2.11% and
+       2.12% at peak, and 2.64% and 2.65% in total at 1.25 times peak, within 3%. The M8
+       and M9 mesh is at the kit's width and spacing limits.
      - floorplan IR estimate, routed IR at sign-off

@@ -141,48 +141,53 @@ each flop. The final netlist gives each chain's order.
 Floorplan and pins
 ------------------
 
-The block is 429.95 x 214.92 um, and the LEF gives the outline. Its pins are on two edges:
+The block is 492.53 x 246.24 um, and the LEF gives the outline. Its pins are on two edges:
 
-=======  =============================================================================
-Edge     Pins
-=======  =============================================================================
-west     ``rx_axis_*``, ``clk``, ``rst_n``, ``scan_in``
-east     ``md_*``, ``apb_*``, ``pclk``, ``presetn``, ``scan_out``
-=======  =============================================================================
+=======  ==========================================================================  =====
+Edge     Pins                                                                        Count
+=======  ==========================================================================  =====
+west     ``rx_axis_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``  387
+east     ``md_*``, ``apb_*``, ``pclk``, ``presetn``, ``scan_out``                    689
+=======  ==========================================================================  =====
 
-The block routes signals on M1 to M7 and its power grid on M8 and M9, so the chip routes
-nothing across it. The LEF gives each pin's layer and place.
+Every pin is on M4, on every second track, in groups placed from the middle of its edge
+outward. The east edge has no pin from y = 70.8 to 175.4 um, in front of the completion
+SRAMs, so the metadata pins lie north and south of that stretch. The block routes signals
+on M1 to M7 and its power grid on M8 and M9, so the chip routes nothing across it. The LEF
+gives each pin's layer and place.
 
 Power and bumps
 ---------------
 
-The block is fed by its own bumps on the chip's 50 um bump grid, 9 columns by 4 rows,
-with VDD and VSS in a checkerboard. The chip must place the block so that these sites fall
-on its bumps of the same net. Positions are the sites' centres from the block's
-south-west corner.
+The block is fed by its own bumps on the chip's 50 um bump grid, 10 columns by 5 rows,
+with VDD and VSS in a checkerboard, 25 bumps a rail. The chip must place the block so that
+these sites fall on its bumps of the same net. Positions are the sites' centres from the
+block's south-west corner.
 
-===========  =======  =======  =======  =======  =======  =======  =======  =======  =======
-y \\ x (um)  14.974   64.974   114.974  164.974  214.974  264.974  314.974  364.974  414.974
-===========  =======  =======  =======  =======  =======  =======  =======  =======  =======
-182.460      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
-132.460      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD
-82.460       VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
-32.460       VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD
-===========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+===========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+y \\ x (um)  21.264   71.264   121.264  171.264  221.264  271.264  321.264  371.264  421.264  471.264
+===========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+223.120      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
+173.120      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD
+123.120      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
+73.120       VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD
+23.120       VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
+===========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 The block draws no bump pad, since the Pad layer belongs to the package. Each site is a 16
 um square centred on its position, through which three M9 straps of the site's net run.
 The package's connection must land on those straps only. Our IR figures feed each site at
-points every 2 um along those straps, 24 a site, and the bump-to-grid plan lists them. M8
-and M9 spread the current across the block, and M7 takes it down to the slices and the
-spine.
+points every 2 um along those straps, 24 a site and 600 a rail, and the bump-to-grid plan
+lists them. M8 and M9 spread the current across the block, and M7 takes it down to the
+slices and the top's own logic.
 
-Our floorplan estimate bounds the peak at about 247 mW, on sustained minimum-size SRv6
-traffic with all slices busy, which is about 22 mA a bump at 0.63 V. Of the 3% IR limit
+Our floorplan estimate bounds the peak at about 245 mW, on sustained minimum-size SRv6
+traffic with all slices busy, which is about 16 mA a bump at 0.63 V. Of the 3% IR limit
 at 1.25 times peak, the block takes all of it from the feed points down to its cells, so
 the drop in the package and the bumps lies outside it. The estimate of the block's own
-drop is 3.43% (VDD) and 3.52% (VSS) at 1.25 times peak, over the limit, at slice corners
-on the die edge. This is open. Measured power and IR figures are in the README.
+drop is 2.64% (VDD) and 2.65% (VSS) at 1.25 times peak, within the limit, though the
+top's own part exceeds its share (see the specification, IR budget). The routed drops
+from the sign-off runs and the measured power are in the README.
 
 Hand-off views
 --------------

@@ -253,51 +253,73 @@ netlist, and the top's outline from the slice's.
 Slice
 ~~~~~
 
-Its core must hold the cells, grown by what placement adds, and the two banks at the
-target of 54%:
+The two header SRAMs (``fakeram_256x128``, 16.72 x 84 um) stand upright in the slice's
+north corners, away from the spine edge. ``u_bank.u_high`` is mirrored (MY) at the west
+end and ``u_bank.u_low`` is placed R0 at the east end, so both turn their M4 pin edge
+toward the lanes between them, and the router reaches every pin straight along its M4 row.
+The lanes take the 134.4 um between the banks.
+
+An upright bank sets the slice's height, which is the sum of:
+
+* the bank, 84 um,
+* ten rows (2.7 um) between the bank and the spine edge, for the lanes' wires around its
+  corner to the pins,
+* the core margin of two rows (0.54 um) at the north and south edges.
+
+That is 87.78 um, rounded up to 326 rows or 88.02 um, with a core 86.94 um high.
+
+The width follows from the area. The core must hold the cells, grown by what placement
+adds, and the two banks at the target of 54%:
 
 * Standard cells: 4,229 um\ :sup:`2` in the netlist, times 1.2 for scan flops, port
   buffers and repair, or 5,075 um\ :sup:`2`.
-* Two ``fakeram_256x128`` at 16.72 x 84 um, or 2,809 um\ :sup:`2`.
+* Two banks, 2,809 um\ :sup:`2`.
 * The core at 54%: (5,075 + 2,809) / 0.54, about 14,600 um\ :sup:`2`. Taps add under 1%
   and are left out.
 
-Its shape follows from the 2:1 outline of the top. Two slices stand side by side with a
-10.2 um channel between them and 3 um to the west and east die edges, and the two rows lie
-on either side of a 64.8 um spine with 2.7 um to the north and south die edges. The
-outline is then ``2w + 16.2`` by ``2h + 70.2`` um for a slice of ``w`` by ``h``, and 2:1
-needs ``w = 2h + 62.1``. With a core margin of 0.54 um all round, ``(w - 1.08)(h - 1.08)`` =
-14,600 gives ``h`` = 72.2 um. Rounded up to whole rows and sites, the slice is 206.9 x
-72.4 um with a core of 205.8 x 71.3 um (14,669 um\ :sup:`2`). At placement it stands at
-53.7%.
+That needs 167.9 um of core width. With the margins and rounded up to whole sites, the
+slice is 169.02 x 88.02 um (3,130 sites by 326 rows) with a core of 167.94 x 86.94 um
+(14,601 um\ :sup:`2`). At placement it stands at 53.8%, and after routing at 56.5% with
+the clock tree, hold and repair buffers. Cells and taps fill about 43% of the core outside
+the banks at placement, which leaves room for that growth.
 
-The header SRAMs are turned R90, because upright an 84 um SRAM is taller than the slice.
-Turned, each is 84 x 16.72 um. They sit in the north corners, 168 um of the 206 um width,
-with their pins turned south toward the lanes and the spine. Their M4 supply pins then
-run north to south, and the slice grid reaches them from M6 through stacked vias. The
-lanes take the 54 um of rows below. Cells and taps fill about 43% of the core outside the
-SRAMs at placement, which leaves room for the clock tree and repair buffers.
+We first turned the banks R90 and laid them side by side along the north edge, which kept
+the slice 72.4 um high. The router could not reach the turned pins cleanly, because the
+macro's M4 obstruction covers its whole outline and every pin needed a via into it. That
+layout kept about 1,230 router violations at the bank pins, so we moved to upright banks
+(*Tonasket-HSB design review*, B2, fixed). The routed slice has no router violation (the
+finished layout's route log).
 
-The router cannot reach the turned pins cleanly, because the macro's M4 obstruction covers
-its whole outline. The routed slice has about 1,230 router violations at the bank pins,
-so this arrangement is open (*Tonasket-HSB design review*, B2), and an upright
-arrangement of the two banks is being tried.
-
-The slice's 746 signal ports sit on the spine edge on M5, in bit order by bus, with the
-scan inputs and outputs side by side. That edge has about 4,300 M5 tracks, so a pin takes
-one track in five.
+The slice's 746 signal ports sit on the south (spine) edge on M5, between the banks with
+2 um to spare at each end, in bit order by bus, with each scan chain's input and output
+side by side. That stretch is 130.4 um long and has about 2,700 M5 tracks, so a pin takes
+every third track. Packed closer, their wires crowd the bottom rows, and under a bank they
+would have to turn round its corner.
 
 Outline and spine
 ~~~~~~~~~~~~~~~~~
 
-The outline is 2 x 206.9 + 10.2 + 6 = 430 um wide and 2 x 72.4 + 64.8 + 5.4 = 215 um high.
+The spine is 64.8 um and the slices keep 2.7 um to the north and south die edges, so the
+die is 2 x 88.02 + 64.8 + 5.4 = 246.24 um high, and 2:1 asks for 492.48 um of width. Two
+slices and the 10.2 um channel take 348.24 um, which leaves the die 144.24 um short. We
+give that to a west end and an east end of the top, 72.12 um each and 72.14 um after
+rounding up to whole sites, which stand beside both slice rows. The outline is then
+2 x 169.02 + 10.2 + 2 x 72.14 = 492.53 um wide by 246.24 um, 2.000:1.
 
-The spine holds the upright ``fakeram7_64x256`` (33.25 x 46.8 um). That SRAM cannot be
-turned, because its pins lie on every M4 track and turned pins would need V4 cuts closer
-than the spacing rule allows. The plan's 52 um (the SRAM and its halos) did not route.
-Upright, the two completion SRAMs block M1 to M4 across the spine, and the 512 write bits
-and the metadata bus that pass them need M6 and M7 above them. Global routing at
-placement overflowed as follows:
+The top's rows cover the spine and both ends, up to 2 um from the slices and up to 60 um
+above and below the spine. The channel and the margins above and below the slices hold no
+cells, because cells there would sit far from all they serve. The ends' rows stop short of
+the die corners, which lie up to 74.9 um from a bump of one rail (see Bumps). Within 60 um
+of the spine no row is farther than 54 um from a bump of either rail. The west end holds the ingress registers and the outer parser, and
+the east end the retire logic, the metadata registers and the APB registers, each next to
+its pins.
+
+The spine height was set by the upright ``fakeram7_64x256`` (33.25 x 46.8 um). That SRAM
+cannot be turned, because its pins lie on every M4 track and turned pins would need V4
+cuts closer than the spacing rule allows. The plan's 52 um (the SRAM and its halos) did
+not route. Upright in the spine, the two completion SRAMs blocked M1 to M4 across it, and
+the 512 write bits and the metadata bus that passed them needed M6 and M7 above them.
+On the first outline, global routing at placement overflowed as follows:
 
 ============  ==================
 Spine (um)    Overflowed edges
@@ -308,44 +330,59 @@ Spine (um)    Overflowed edges
 69.1          64
 ============  ==================
 
-We took 64.8 um (240 rows), 18 um more than the SRAM.
+We took 64.8 um (240 rows), 18 um more than the SRAM, and the spine keeps that height.
 
-From west to east the spine holds the ingress registers and the outer parser, the two
-``fakeram7_128x64`` descriptor SRAMs (16.72 x 21.6 um) midway along the west slices, the
-dispatcher, and the write spine registers in the middle. The descriptor SRAMs are stacked
-and turned MY, so that their pins face the dispatcher. They stand 1 um apart, because
-abutted, the wire from the upper one's first read pin broke M4 spacing against the lower
-one's obstruction. The two completion SRAMs face each other (MY to the west, R0 to the
-east) across a 24 um retire channel that holds the retire logic, its registers and the
-fan-out of their 2 x 521 pins. The APB registers and the east pins take the last 30 um.
+The two ``fakeram7_128x64`` descriptor SRAMs (16.72 x 21.6 um) are stacked at the west end
+of the spine, in line with the west slices' west edges and about the spine's middle. They
+are mirrored (MY), so that their pins face east to the dispatcher, and the outer parser
+lies west of them in the west end. They stand 1 um apart, because abutted, the wire from
+the upper one's first read pin broke M4 spacing against the lower one's obstruction. The
+dispatcher and the write spine registers take the middle of the spine.
+
+The two completion SRAMs are stacked R0 against the die's east edge, 1 um inside the
+core, about the spine's middle and 1 um apart, with their pins toward the retire logic to
+their west. The stack is 94.6 um tall and reaches about 15 um past the spine on either
+side. The east end has no slice beside it, so the retire logic and the metadata registers
+spread north and south of the spine, and the metadata pins sit north and south of the
+stack, where no SRAM lies between them and their registers. Facing each other across a
+24 um channel in the spine, as on the first outline, the two SRAMs left only M6 for every
+wire that passed them, and global routing at placement overflowed on 240 edges.
 
 Channels and M6 bands
 ~~~~~~~~~~~~~~~~~~~~~
 
-The vertical channel between the west and east slices of a row is 10.2 um, within the
-12 um limit. It carries the top's own routing between the rows and holds no cells. The
-slices abut the spine, so their pins face it directly.
+The vertical channel between the west and east slices of a row is 10.2 um (10.21 um as
+placed on the tracks), within the 12 um limit. It carries the top's own routing between
+the rows and holds no cells. The slices abut the spine, so their pins face it directly.
 
 The slice routes on M1 to M6 and keeps a third of its M6 tracks free, as horizontal bands
-that its router and its grid keep out of. At 72.4 um and an M6 pitch of 0.064 um a slice
-has 1,131 M6 tracks. The bands are 12 bands of 32 tracks, one every 90 tracks, which
-frees 384 tracks (34%). The top routes signals on M1 to M7 and uses the bands for the
-ingress and metadata buses.
+across its full width that its router and its grid keep out of. At 88.02 um and an M6
+pitch of 0.064 um a slice has 1,375 M6 tracks. The bands are 15 bands of 31 tracks, one
+every 90 tracks (5.76 um), which frees 465 tracks (33.8%). The top routes signals on M1
+to M7 and keeps the bands for its own wires over the slices.
 
 Pins
 ~~~~
 
-=======  =============================================================================
-Edge     Pins
-=======  =============================================================================
-west     ``rx_axis_*``, ``clk``, ``rst_n``, ``scan_in``
-east     ``md_*``, ``apb_*``, ``pclk``, ``presetn``, ``scan_out``
-=======  =============================================================================
+=======  ==========================================================================  =====
+Edge     Pins                                                                        Count
+=======  ==========================================================================  =====
+west     ``rx_axis_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``  387
+east     ``md_*``, ``apb_*``, ``pclk``, ``presetn``, ``scan_out``                    689
+=======  ==========================================================================  =====
 
-Pins stand on every second track. In front of a slice they are on M6, in that slice's
-bands, and in front of the spine on M4. The wide data buses take the band places first,
-nearest the spine, and the other pins the spine places. The ingress and metadata port
-registers sit at their edges.
+Pins stand on M4, on every second track (0.096 um apart), along the west and east edges in
+front of the ends, whose logic takes them. No pin stands within 5 um of the edge of a
+macro in front of it, since its wire would have to go around the macro. That closes the
+east edge in front of the completion SRAMs, from y = 70.8 to 175.4 um. Each edge hands
+out its free places nearest the spine's middle first to the control pins, then to the scan
+pins and last to the data buses, whose port registers sit at the edge. Within a group the
+bits run in order from south to north. The west edge has 2,533 places and the east edge
+1,444 outside the SRAM stack.
+
+On the first outline the slices reached the west and east die edges, and the pins in
+front of them stood on M6 in the slices' bands. The ends now lie between the slices and
+the edges, so every pin is on M4.
 
 Clocking
 --------
@@ -362,23 +399,26 @@ Every register group with an enable is clocked through ``hsb_clock_gate``, an IC
 enable, so an idle SRAM draws no clock power.
 
 The SRAM clock pins stay on the register tree behind their wrappers' clock gates while
-the tree is built, and land within 8 ps of the register mean in the slice and 13 ps in the
+the tree is built, and land within 6 ps of the register mean in the slice and 10 ps in the
 top. Taken off the tree during the build and joined again after it, they came 130 to
 140 ps late at SS.
 
 The finished layouts' clock reports give these figures at SS, with FF in parentheses:
 
-==================================  ===============  ===============
-Figure                              ``hsb_slice``    ``hsb_top``
-==================================  ===============  ===============
-insertion delay, register mean      222 (133) ps     460 (290) ps
-register skew                       25 (22) ps       35 (23) ps
-port registers, farthest from mean  13 (14) ps       22 (10) ps
-worst clock pin slew                49 ps            48 ps
-==================================  ===============  ===============
+==================================  ===============  ===============  ===============
+Figure                              ``hsb_slice``    ``hsb_top``      ``hsb_top``
+                                    ``clk``          ``clk``          ``pclk``
+==================================  ===============  ===============  ===============
+registers                           7,111            7,144            87
+insertion delay, register mean      196.9 (118.3)    367.3 (232.4)    208.0 (130.9)
+register skew                       12.4 (13.5)      22.0 (31.7)      8.8 (6.0)
+port registers, farthest from mean  7.4 (7.8)        11.8 (18.1)      4.8 (3.3)
+worst clock pin slew                44.6             42.4             33.5
+==================================  ===============  ===============  ===============
 
-The slices' ``clk`` pins are reached 208 to 221 ps ahead of the top's register mean at SS,
-which the slices' own insertion delay makes up.
+Times are in ps. The slices' ``clk`` pins are reached 186.9 to 190.5 ps ahead of the
+top's register mean at SS (111.7 to 115.1 ps at FF), which the slices' own insertion delay
+makes up.
 
 Resets
 ------
@@ -472,8 +512,8 @@ setup and 8 ps of hold uncertainty, and hold also at FF. The SRAM views are typi
 so we budget 300 ps and derate the macros by 10%. These are the paths to watch:
 
 * Write spine. It leaves a register in the middle of the spine and ends on a slice's input
-  register. The farthest pin is about 210 um across and 32 um up, about 240 um of wire, and
-  it gets a full cycle with no logic.
+  register. The farthest ``hw_data`` pin is about 150 um across and 32 um up, about 180 um
+  of wire, and it gets a full cycle with no logic.
 * Result and descriptor buses. Both are registered on both sides of the slice boundary, so
   each path is one flop, the wire across the boundary and one flop.
 * SRAM read data into the extraction shifter. Read data goes straight into a register, and
@@ -493,17 +533,20 @@ synchronizers, are bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency`` 
 ``set_false_path -hold``. The synchronizer outputs carry no exception. The slice's port
 budgets are set from the registered boundary.
 
-After routing, with extracted parasitics at SS and FF, the slice has 28 ps of setup slack
-and 13 ps of hold slack, and the top 59 ps and 14 ps (the finished layouts' timing
-reports).
+After routing, with extracted parasitics at SS and FF, the slice has 18.3 ps of setup slack
+and 14.6 ps of hold slack, and the top 108.4 ps and 13.6 ps (the finished layouts' timing
+reports). Our flat timing across the hierarchy, with each level's final netlist and
+parasitics, gives mode ``func`` 39.8 ps of setup slack at SS and 13.6 ps of hold slack at
+FF.
 
-The slice's sign-off run (00:19 UTC) passed slack, clocks, electrical checks, power
-(12.8 mW on the ``workload`` run) and IR drop. It failed routing, with most of its 1,649
-router violations at the turned header SRAM pins (*Tonasket-HSB design review*, B2), and
-DRC (3 markers) and LVS (2 shorts on M4) in the lane area. It also failed three checks
-outside the layout: the netlist's comparison with the RTL on the walk's status registers,
-because the netlist predates the fix of B4, the list of unread inputs, and the mutant
-score (77% caught against 85%).
+The slice's first sign-off run, on the layout with turned banks, passed slack, clocks,
+electrical checks, power (12.8 mW on the ``workload`` run) and IR drop. It failed routing,
+with most of its 1,649 router violations at the turned header SRAM pins (*Tonasket-HSB
+design review*, B2), and DRC (3 markers) and LVS (2 shorts on M4) in the lane area. It
+also failed three checks outside the layout: the netlist's comparison with the RTL on the
+walk's status registers, because the netlist predates the fix of B4, the list of unread
+inputs, and the mutant score (77% caught against 85%). The layout with upright banks has
+not yet had a whole sign-off run at either level.
 
 Power
 -----
@@ -532,24 +575,26 @@ Bumps
 ~~~~~
 
 Bumps sit on the chip's 50 um grid, as many sites as lie wholly on the die, which on a
-430 x 215 um block is 9 columns by 4 rows. The grid is centred on the die, with columns at
-x = 14.974 + 50k um (k from 0 to 8) and rows at y = 32.460 + 50j um (j from 0 to 3) from
-the south-west corner. A site is VDD where k + j is even and VSS where it is odd, so each
-rail has 18 bumps. The same rail's bumps are 71 um apart on the diagonals, and no point of
-the die lies more than 73 um from a bump of either rail. The farthest points are die
-corners whose own bump belongs to the other rail.
+492.53 x 246.24 um block is 10 columns by 5 rows. The grid is centred on the die, with
+columns at x = 21.264 + 50k um (k from 0 to 9) and rows at y = 23.120 + 50j um (j from 0
+to 4) from the south-west corner. A site is VDD where k + j is even and VSS where it is
+odd, so each rail has 25 bumps. The same rail's bumps are 71 um apart on the diagonals,
+and no point of the die lies more than 74.9 um from a bump of either rail. The farthest
+points are die corners whose own bump belongs to the other rail, the east corners for VDD
+and the west corners for VSS.
 
 The block draws no bump pad, because the kit caps M8 and M9 at 2 um and the Pad layer
 belongs to the package. Each site is a 16 um square through which three M9 straps of its
-net run. Its feed points lie on those straps every 2 um within the square, 24 a site and
-432 a rail, in our estimate and in sign-off alike.
+net run, and its centre lies halfway between a VDD strap and the VSS strap east of it.
+Its feed points lie on those straps every 2 um within the square, 24 a site and 600 a
+rail, in our estimate and in sign-off alike.
 
 The plan estimated about 10 mA a bump at peak. The floorplan IR estimate takes the peak
-power from the placed cells and the SRAM figures: 35.4 mW of logic and 21.3 mW of SRAM in
-the top, and 33.9 mW and 13.6 mW in each slice, about 247 mW in all. At 0.63 V that is
-about 390 mA a rail and 22 mA a bump, and about 2.7 W/mm\ :sup:`2`. These are the
+power from the placed cells and the SRAM figures: 34.1 mW of logic and 21.3 mW of SRAM in
+the top, and 33.9 mW and 13.6 mW in each slice, about 245 mW in all. At 0.63 V that is
+about 390 mA a rail and 16 mA a bump, and about 2.0 W/mm\ :sup:`2`. These are the
 estimate's bounds, not expected figures. The slice's sign-off power on the ``workload``
-run is 12.8 mW, against 47.5 mW in the estimate.
+run of the first layout was 12.8 mW, against 47.5 mW in the estimate.
 
 Grid
 ~~~~
@@ -563,23 +608,29 @@ M9, M8       2 um straps, the widest the kit allows, alternating VDD and VSS, ei
              pairs to a bump pitch (a pair every 6.25 um), 1.125 um apart
 M7           0.544 um straps every 2.4 um for each net, placed so that a strap of each
              net lies near every end of the slices' M6 supply pins
-M6           0.288 um pairs every 5.76 um in the spine
+M6           0.288 um pairs every 5.76 um in the spine and the ends
 M5           0.12 um pairs every 2.7 um, and over the SRAMs 0.216 um pairs every 1.35 um
              that cross their M4 supply pins
-M1, M2       rails in the spine rows
+M1, M2       rails in the rows of the spine and the ends
 ===========  ===========================================================================
 
 ===========  ===========================================================================
 Layer        Slice
 ===========  ===========================================================================
-M6           0.16 um straps between the M6 bands, which are the slice's supply pins
-M5           0.12 um pairs every 2.7 um
-M4 to M6     stacked vias to the header SRAMs' M4 supply pins
+M6           0.16 um pairs between the M6 bands and one more pair above the last band,
+             along the north edge, which are the slice's supply pins
+M5           0.12 um pairs every 2.7 um, one of them just inside the east end of the rows
+M5, banks    0.216 um pairs every 1.35 um over the header SRAMs, crossing their M4
+             supply pins, with vias down to M4 and up to the M6 straps
 M1, M2       rails
 ===========  ===========================================================================
 
 The slice's M6 straps are narrow because M6 is its scarcest horizontal layer and the top's
-M7 straps reach them every 2.4 um.
+M7 straps reach them every 2.4 um. The upright banks' M4 supply pins run west to east, so
+M5 straps cross them. At the core's 0.12 um every 2.7 um the far ends of those pins had the
+worst drop, so the straps over the banks are wider and closer. The rows stop 2 um short
+of the east bank's pins, and fed from the west only, their east ends gave the estimate's
+worst drop (0.9%), so one M5 pair sits just inside them.
 
 IR budget
 ~~~~~~~~~
@@ -605,15 +656,24 @@ conservative. Its results on the current grid are these:
 ===============================  =======  =======  =======  ======
 Check                            Limit    VDD      VSS      Result
 ===============================  =======  =======  =======  ======
-slice, at peak                   0.5%     0.47%    0.44%    pass
-top, at peak                     1.9%     2.51%    2.56%    fail
-total, at 1.25 x peak            3.0%     3.43%    3.52%    fail
+slice, at peak                   0.5%     0.330%   0.330%   pass
+top, at peak                     1.9%     2.111%   2.116%   fail
+total, at 1.25 x peak            3.0%     2.638%   2.645%   pass
 ===============================  =======  =======  =======  ======
 
-The slice's routed drop at sign-off is 0.14%, below its estimate as required. The top
-fails its share. Its worst points are slice corners at the die edge where the corner bump
-belongs to the other net, and most of their drop is in M8 and M9, which are at the kit's
-limits. This is open (*Tonasket-HSB design review*, B5).
+The slice's whole sign-off run gives a routed drop of 0.18% (1.23 mV), below its estimate
+of 0.33% (2.08 mV) as required. ``make ir-compare`` holds each level's estimate to its
+routed figure, and the README gives the top's.
+
+With rows in the ends up to the die corners, the top's estimate was 3.71% (VDD) and 3.66%
+(VSS) at peak, worst on the M1 rails at the corners whose own bump belongs to the other
+rail. The ends' rows now stop 60 um from the spine, and the estimate fell to the figures
+above. The top still exceeds its 1.9% share, while the total at 1.25 times peak is within
+3%. Its worst points are now a spine row beside the descriptor SRAMs, at (94.4, 92.1) um
+for VDD, and the spine's rows at the west die edge, at (0.5, 123.1) um for VSS. With every
+current cap spread evenly over its sources, the same grid gives 0.88% (VDD) and 0.74%
+(VSS) at peak, so most of the estimate is the current bound that it puts into the tiles
+nearest those points. This is open (*Tonasket-HSB design review*, B5).
 
 Test
 ----
@@ -641,3 +701,16 @@ top's ``scan_in`` and ``scan_out`` are therefore 92 bits wide.
 In mode ``shift`` the chip's clock controller drives the shift clock into ``clk`` (named
 ``scan_clk`` in the constraints) and ``pclk`` shifts the APB chains. Every clock gate is
 open while ``scan_en`` is high.
+
+Our scan flush simulation shifts a pattern through every chain of the final netlists of
+both levels (``make scan-flush``). It traces each chain first, so it also knows which
+chains end inverted: the slice's chain 0 ends direct and its other 17 inverted, because
+the number of flops decides the parity.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 17801f3, the last change to ``rtl/``. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a failing test,
+and its commit names it. CI then also runs coverage and mutants at both levels
+(``make signoff-function``).
