@@ -357,10 +357,10 @@ cases-flat: $(FLAT_FINALS)
 	grep -q "ERROR [0-9]* wired nets and 0 partly annotated nets have no parasitics" $(FLAT_CASES)/cut_short/ss_func.txt
 
 # SIGN-OFF, FUNCTION
-# Lock, design and bench at both levels, and the mutants of the top's bench
+# Lock, design, bench, coverage and mutants at both levels. Coverage joined with the RTL freeze.
 signoff-function:
-	signoff run signoff/$(SLICE).toml --only lock,design,bench --out $(BUILD)/signoff/$(SLICE).function
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).function
+	signoff run signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SLICE).function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).function
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed slice, and the constraints of the top on its synthesized netlist
