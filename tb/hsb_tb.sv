@@ -1574,13 +1574,16 @@ module hsb_tb;
     cut_tail(47, 5, 1, "47-beat packet released at beat 5");
     cut_across_reset();
 
-    // Mid-traffic resets at random times, with settings changed before each
+    // Mid-traffic resets at random times, with settings changed before each. Every other reset comes with
+    // md_ready held low, so records wait in the output buffer and the completion SRAMs when it falls.
     for (int round = 0; round < 4; round++) begin
       set_register(ADDR_VXLAN_PORT, 32'd8472);
       set_register(ADDR_ENGINE, 32'h88A8_03C5);
+      ready_percent = (round % 2 == 0) ? 0 : 100;
       random_traffic(60, 3);
       repeat ($urandom_range(50, 250)) @(negedge clk);
       pulse_core_reset();
+      ready_percent = 100;
       settle_after_reset();
       check_after_core_reset();
       resume_traffic();
