@@ -68,6 +68,24 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
+
+# BANK PIN VIAS
+# The grid fills each via's M4 landing to the 0.096 um height of the bank
+# pin, and a horizontal M4 shape of an even multiple of the minimum width
+# breaks M4.W.3 wherever the bank's own layout is absent, as at the top. The
+# vias to the bank pins therefore take one row of cuts with a 0.072 um
+# landing inside the pin.
+set bank_enclosure [expr {round(0.024 * $dbu)}]
+foreach via [$block getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getBottomLayer] getName] ne "M4" || [[$params getTopLayer] getName] ne "M5"} continue
+  $params setNumCutRows 1
+  $params setYBottomEnclosure $bank_enclosure
+  $via setViaParams $params
+  puts "[$via getName]: one cut row, M4 landing [expr {([$params getYCutSize] + 2 * $bank_enclosure) / double($dbu)}] um"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 2_grid
