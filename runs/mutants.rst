@@ -1,0 +1,98 @@
+Surviving mutants
+=================
+
+The whole sign-off runs on the upright-bank layout (``signoff_second.rst``) drew 30 mutants
+of every kind and 20 of control logic at each level. Both levels pass the bar: the slice
+caught 27 of 30 and 18 of 20, the top 27 of 30 and 17 of 20. Each survivor was applied by
+hand to every slice and lane of a scratch copy of the RTL, with counters on the internal
+value it changes, and all twelve bench runs were repeated on it. Every mutant passed them.
+The reasons follow, with the lines that hide each one. None of them shows an RTL fault, and
+the RTL and the draw were left as they are.
+
+Slice
+-----
+
+=======  =======  ================================================  ========================
+Number   Draw     Change                                            Why the ports never see it
+=======  =======  ================================================  ========================
+4        all      ``hsb_lane_fetch.v:205``, the last partial        see (a)
+                  beat's byte mask lost
+26       all      ``hsb_result_mux.v:80``, ``send`` without the     see (b)
+                  order count check
+27       all      ``hsb_lane_walk.v:330``, a status constant bit    see (c)
+                  inverted at walk start
+94       control  ``hsb_lane_walk.v:356``, ``step_valid`` not       see (d)
+                  reset
+98       control  ``hsb_lane_walk.v:339``, ``ending`` stuck at 1    see (c)
+=======  =======  ================================================  ========================
+
+Top
+---
+
+=======  =======  ================================================  ========================
+Number   Draw     Change                                            Why the ports never see it
+=======  =======  ================================================  ========================
+5        all      ``hsb_lane_fetch.v:205``, a constant bit in the   see (a)
+                  last-beat compare
+6        all      ``hsb_hdr_bank.v:71``, the lower bound of the     see (e)
+                  grant index
+9        all      ``hsb_lane_sched.v:94``, one bit of the stored    see (f)
+                  count stuck at 1 in one queue entry
+104      control  ``hsb_retire.v:78``, output load on every free    see (g)
+                  cycle
+105      control  ``hsb_apb_regs.v:57``, idle while a request is    see (h)
+                  up
+109      control  ``hsb_lane_walk.v:77``, ``walk_init`` whenever    see (i)
+                  the walk is free
+=======  =======  ================================================  ========================
+
+Reasons
+-------
+
+(a) Bytes past the stored count do reach the window registers (543 times in one lane of
+    one run), but the walk accepts a header only after its minimum size and full length
+    pass the stored-end check (``hsb_lane_walk.v:140-144``), and the status order at lines
+    222-240 settles on the bounds before a header byte is used. Every field that
+    ``hsb_lane_extract.v`` takes lies inside its own header. The mask is kept as the
+    defence of *Tonasket-HSB design review*, D3.
+
+(b) The two differ only when a grant meets a zero order count. The top grants a slice only
+    while its count of ``res_req`` pulses is above zero (``hsb_complete.v:101-113``), and
+    each pulse follows the announce that raised the count. The RTL assertion at
+    ``hsb_result_mux.v:213`` checks the rule in every run.
+
+(c) ``status`` changes only during a walk. Every walk leaves its walking state on
+    ``ending``, where ``status <= end_status`` always runs (lines 276-279 and 338), and
+    ``status`` is read only once the walk is done.
+
+(d) The only effect is one extra ``step_valid`` cycle when a reset falls in mid-walk. The
+    extraction logic clears every field group at the next ``record_init``, and a record is
+    read only after a walk has started.
+
+(e) The mutated constant is the lower bound of a dynamic index, ``candidate >= -1`` for
+    ``>= 0``. ``candidate`` is a remainder modulo three (line 66) and never negative, so the
+    mutant is equivalent.
+
+(f) Every header length, the window end and the tunnel offset are even, so stored counts
+    ``S`` and ``S + 1`` give the same decision at every bound compare (lines 114-144). The
+    remaining effect is one more bank read when ``S`` is a multiple of 32, which changes
+    only the cycle at which a slot is freed, and the interface fixes no such cycle.
+
+(g) The mutant changes ``md_data`` only in cycles with ``md_valid`` low, which happen after
+    a core reset that cuts a stall, because ``md_data`` has no reset. The bench now holds
+    ``md_ready`` low across every other mid-traffic core reset (commit af0162e), which
+    reaches that state, but the interface says nothing of ``md_data`` while ``md_valid``
+    is low, as AXI4-Stream does not. A check there would tie the design to a rule that the
+    contract does not make, so none was added.
+
+(h) ``request`` is high only during the same access (lines 68-71), and APB holds
+    ``paddr``, ``pwrite`` and ``pwdata`` until ``pready``, so the request registers reload
+    the same values (1,735 times in one run).
+
+(i) The extra pulses reload registers that the real start reloads anyway (lines 304-342
+    and ``record_init``), and the fetch reacts to ``walk_init`` only when its window is
+    already ready (``hsb_lane_fetch.v:131-133``).
+
+Sign-off draws each mutant in one instance. The scratch copies mutated every instance.
+Mutant 94's own lane (``u_slice0`` lane 2) is never reset in mid-walk in any bench run,
+which leaves a gap in reach though not in the argument.
