@@ -380,10 +380,11 @@ ir-compare:
 # report, and then our own checks of what it does not measure. Every step runs even after one
 # fails, and the target fails if any did.
 OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare
+SIGNOFF_JOBS := 6
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(SLICE).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
 	exit $$status
 
