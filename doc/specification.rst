@@ -399,7 +399,7 @@ Every register group with an enable is clocked through ``hsb_clock_gate``, an IC
 enable, so an idle SRAM draws no clock power.
 
 The SRAM clock pins stay on the register tree behind their wrappers' clock gates while
-the tree is built, and land within 6 ps of the register mean in the slice and 10 ps in the
+the tree is built, and land within 6 ps of the register mean in the slice and 8 ps in the
 top. Taken off the tree during the build and joined again after it, they came 130 to
 140 ps late at SS.
 
@@ -410,14 +410,14 @@ Figure                              ``hsb_slice``    ``hsb_top``      ``hsb_top`
                                     ``clk``          ``clk``          ``pclk``
 ==================================  ===============  ===============  ===============
 registers                           7,111            7,144            87
-insertion delay, register mean      196.9 (118.3)    367.3 (232.4)    208.0 (130.9)
-register skew                       12.4 (13.5)      22.0 (31.7)      8.8 (6.0)
-port registers, farthest from mean  7.4 (7.8)        11.8 (18.1)      4.8 (3.3)
-worst clock pin slew                44.6             42.4             33.5
+insertion delay, register mean      196.9 (118.3)    364.7 (228.9)    192.2 (120.5)
+register skew                       12.4 (13.5)      25.1 (26.9)      8.6 (5.2)
+port registers, farthest from mean  7.4 (7.8)        16.3 (13.9)      4.4 (3.3)
+worst clock pin slew                44.6             43.5             38.6
 ==================================  ===============  ===============  ===============
 
-Times are in ps. The slices' ``clk`` pins are reached 186.9 to 190.5 ps ahead of the
-top's register mean at SS (111.7 to 115.1 ps at FF), which the slices' own insertion delay
+Times are in ps. The slices' ``clk`` pins are reached 184.2 to 188.8 ps ahead of the
+top's register mean at SS (109.2 to 113.5 ps at FF), which the slices' own insertion delay
 makes up.
 
 Resets
@@ -533,20 +533,13 @@ synchronizers, are bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency`` 
 ``set_false_path -hold``. The synchronizer outputs carry no exception. The slice's port
 budgets are set from the registered boundary.
 
-After routing, with extracted parasitics at SS and FF, the slice has 18.3 ps of setup slack
-and 14.6 ps of hold slack, and the top 108.4 ps and 13.6 ps (the finished layouts' timing
-reports). Our flat timing across the hierarchy, with each level's final netlist and
-parasitics, gives mode ``func`` 39.8 ps of setup slack at SS and 13.6 ps of hold slack at
-FF.
-
-The slice's first sign-off run, on the layout with turned banks, passed slack, clocks,
-electrical checks, power (12.8 mW on the ``workload`` run) and IR drop. It failed routing,
-with most of its 1,649 router violations at the turned header SRAM pins (*Tonasket-HSB
-design review*, B2), and DRC (3 markers) and LVS (2 shorts on M4) in the lane area. It
-also failed three checks outside the layout: the netlist's comparison with the RTL on the
-walk's status registers, because the netlist predates the fix of B4, the list of unread
-inputs, and the mutant score (77% caught against 85%). The layout with upright banks has
-not yet had a whole sign-off run at either level.
+After routing, with extracted parasitics at SS and FF, the slice has 18.3 ps of setup
+slack and 14.6 ps of hold slack, and the top 129.2 ps and 14.1 ps (the finished layouts'
+timing reports). Sign-off gives the slice 20.5 ps and 13.6 ps and the top 138.4 ps and
+13.5 ps, in both modes. Our flat timing across the hierarchy, with each level's final
+netlist and parasitics, gives 39.8 ps of setup slack at SS, inside the slices' walk, and
+14.1 ps of hold slack at FF. Hold inside a slice is the same flat as alone, because the
+top's tree reaches the four slices' clock pins within 5 ps of each other.
 
 Power
 -----
@@ -590,11 +583,12 @@ Its feed points lie on those straps every 2 um within the square, 24 a site and 
 rail, in our estimate and in sign-off alike.
 
 The plan estimated about 10 mA a bump at peak. The floorplan IR estimate takes the peak
-power from the placed cells and the SRAM figures: 34.1 mW of logic and 21.3 mW of SRAM in
+power from the placed cells and the SRAM figures: 33.9 mW of logic and 21.3 mW of SRAM in
 the top, and 33.9 mW and 13.6 mW in each slice, about 245 mW in all. At 0.63 V that is
 about 390 mA a rail and 16 mA a bump, and about 2.0 W/mm\ :sup:`2`. These are the
-estimate's bounds, not expected figures. The slice's sign-off power on the ``workload``
-run of the first layout was 12.8 mW, against 47.5 mW in the estimate.
+estimate's bounds, not expected figures. Sign-off's power on the ``workload`` run is
+12.7 mW for a slice and 73.6 mW for the whole block, against 47.5 mW and about 245 mW in
+the estimate.
 
 Grid
 ~~~~
@@ -658,7 +652,7 @@ Check                            Limit    VDD      VSS      Result
 ===============================  =======  =======  =======  ======
 slice, at peak                   0.5%     0.330%   0.330%   pass
 top, at peak                     1.9%     2.111%   2.116%   fail
-total, at 1.25 x peak            3.0%     2.638%   2.645%   pass
+total, at 1.25 x peak            3.0%     2.639%   2.645%   pass
 ===============================  =======  =======  =======  ======
 
 The slice's whole sign-off run gives a routed drop of 0.18% (1.23 mV), below its estimate

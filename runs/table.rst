@@ -10,27 +10,52 @@ it uses extracted parasitics.
 Layout of commit 5023cee (make handoff, 4 threads, 8 for detailed routing)
 ------------------------------------------------------------------------------
 
-=====  ==================  ========  ========  ========  ===============  ==========  =====
-Level  Stage               WNS (ps)  TNS (ps)  Hold (ps) Overflow         Router      Util.
-                                                                          violations
-=====  ==================  ========  ========  ========  ===============  ==========  =====
-slice  placement           +15.5     0         n/a       22 / 0           n/a         53.7%
-slice  clock tree          +39.6     0         +15.0     n/a              n/a         n/a
-slice  global route        +4.6      0         +3.1      22 / 0           n/a         n/a
-slice  detailed route      +28.0     0         +13.2     n/a              1,230       57%
-slice  ECO                 +28.0     0         +13.2     n/a              1,233       57%
-top    placement           +72.7     0         n/a       69 / 0           n/a         74.7%
-top    clock tree          +32.0     0         +14.9     n/a              n/a         n/a
-top    global route        +14.6     0         -9.5      231 / 0          n/a         n/a
-top    detailed route      +59.0     0         +13.6     n/a              0           76%
-top    ECO                 +59.0     0         +13.6     n/a              0           76%
-=====  ==================  ========  ========  ========  ===============  ==========  =====
+=====  ==============  ========  ========  =========  ========  ==========  =====
+Level  Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  Router      Util.
+                                                                violations
+=====  ==============  ========  ========  =========  ========  ==========  =====
+slice  placement       +15.5     0         n/a        22 / 0    n/a         53.7%
+slice  clock tree      +39.6     0         +15.0      n/a       n/a         n/a
+slice  global route    +4.6      0         +3.1       22 / 0    n/a         n/a
+slice  detailed route  +28.0     0         +13.2      n/a       1,230       57%
+slice  ECO             +28.0     0         +13.2      n/a       1,233       57%
+top    placement       +72.7     0         n/a        69 / 0    n/a         74.7%
+top    clock tree      +32.0     0         +14.9      n/a       n/a         n/a
+top    global route    +14.6     0         -9.5       231 / 0   n/a         n/a
+top    detailed route  +59.0     0         +13.6      n/a       0           76%
+top    ECO             +59.0     0         +13.6      n/a       0           76%
+=====  ==============  ========  ========  =========  ========  ==========  =====
 
 The top's hold misses at global route are repaired in the same stage; the figure is the
 one before repair. The slice's router violations sit at the pins of its turned header
 SRAMs (see ``slice_bank_pins.rst``).
 
+
+Layout with upright header SRAMs, commit f94461e (make signoff, 4 threads)
+-------------------------------------------------------------------------------
+
+=====  =================  ========  ========  =========  ========  ==========  =====
+Level  Stage              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  Router      Util.
+                                                                   violations
+=====  =================  ========  ========  =========  ========  ==========  =====
+slice  clock tree         +15.3     0         +14.8      n/a       n/a         n/a
+slice  global route       +15.3     0         -4.7       8 / 0     n/a         n/a
+slice  after hold repair  +15.3     0         +15.0      n/a       n/a         n/a
+slice  detailed route     +18.3     0         +12.5      n/a       0           n/a
+slice  ECO                +18.3     0         +14.6      n/a       0           56.5%
+top    clock tree         +49.7     0         +14.9      n/a       n/a         n/a
+top    global route       +20.2     0         +0.5       26 / 0    n/a         n/a
+top    after hold repair  +93.9     0         +15.1      n/a       n/a         n/a
+top    detailed route     +129.2    0         +9.9       n/a       0           n/a
+top    ECO                +129.2    0         +14.1      n/a       0           58.3%
+=====  =================  ========  ========  =========  ========  ==========  =====
+
+The slice stands at 53.8% after placement. The top's utilization counts the slices as
+macros and has no target. The same layout scripts gave these figures at commits d35a129
+and f94461e, since the later commits change only the Makefile's sign-off job count.
+
 Sign-off runs
 -------------
 
-See ``signoff_first.rst`` for the whole runs of both levels and their excerpts.
+See ``signoff_first.rst`` for the whole runs of both levels on the turned banks and
+``signoff_second.rst`` for those on the upright banks, with their excerpts.
