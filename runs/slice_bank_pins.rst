@@ -36,3 +36,6 @@ tall, so a slice at 54% becomes about 179 x 88 um, and the block needs more widt
 the slice rows to stay 2:1. That is an architecture change, which is being worked out and
 reviewed before it replaces the plan's floorplan. Until then the routing and LVS items of
 the slice stay open in `signoff/pending`.
+
+The upright arrangement has since replaced it, and the slice routes with no violation
+(`upright_banks.rst`).
