@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 20000
 
 [timing]
 max_delay_ns = 1.0
@@ -65,3 +65,7 @@ macro_mw.fakeram7_64x256 = 3.0
 [[goal]]
 figure = "bench_mpps"
 min = 333
+
+[[goal]]
+figure = "die_area_um2"
+max = 121300
