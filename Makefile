@@ -286,8 +286,9 @@ cases-integrity: place-slice
 	grep -q "FAIL timing checks" $(INTEGRITY_CASES)/no_clock/integrity.log
 
 # FLOORPLAN AND SCAN TARGETS
-targets: place-slice place-top views-slice
-	python3 scripts/check_targets.py --level slice --def $(SLICE_LAYOUT)/6_place.def --settings flow/settings_$(SLICE).tcl
+targets: place-slice place-top views-slice $(BUILD)/$(SLICE)/final/$(SLICE).def
+	python3 scripts/check_targets.py --level slice --def $(SLICE_LAYOUT)/6_place.def --settings flow/settings_$(SLICE).tcl \
+	  --routed-def $(BUILD)/$(SLICE)/final/$(SLICE).def
 	python3 scripts/check_targets.py --level top --def $(TOP_LAYOUT)/6_place.def --settings flow/settings_$(TOP).tcl \
 	  --lef $(SLICE_ROUTED_VIEWS)/$(SLICE).lef
 

@@ -246,9 +246,19 @@ is then 42% (table above), which leaves room for bank waits and grant round trip
 Floorplan
 ---------
 
-Utilization here means standard cells, taps and macros over the core, which is the figure
-that the tools report. The floorplan derives the slice's outline from its synthesized
-netlist, and the top's outline from the slice's.
+Utilization is a floorplan figure. It counts standard cells, taps and macros over the core
+area, which is the figure that the tools report, and it is measured on the placed database,
+with the scan flops and the port and repair buffers of placement but before the clock tree.
+Fill and decap cells are not counted. The slice's target of 54% is met within one point
+either way (53% to 55%). The outline is fixed in whole sites before placement, from the
+synthesized netlist times a growth of 1.2 for scan and buffering, and one point of the
+slice's core is 146 um\ :sup:`2`, about 3.5% of the netlist's cell area, which is as close
+as that growth can be known beforehand. The clock tree and hold repair come later and are
+not part of the floorplan, so the routed figure is reported beside the placed one and not
+judged.
+
+The floorplan derives the slice's outline from its synthesized netlist, and the top's
+outline from the slice's.
 
 Slice
 ~~~~~
@@ -279,8 +289,8 @@ adds, and the two banks at the target of 54%:
 
 That needs 167.9 um of core width. With the margins and rounded up to whole sites, the
 slice is 169.02 x 88.02 um (3,130 sites by 326 rows) with a core of 167.94 x 86.94 um
-(14,601 um\ :sup:`2`). At placement it stands at 53.8%, and after routing at 56.5% with
-the clock tree, hold and repair buffers. Cells and taps fill about 43% of the core outside
+(14,601 um\ :sup:`2`). At placement it stands at 53.8%, within the target, and after
+routing at 56.5% with the clock tree, hold and repair buffers. Cells and taps fill about 43% of the core outside
 the banks at placement, which leaves room for that growth.
 
 We first turned the banks R90 and laid them side by side along the north edge, which kept

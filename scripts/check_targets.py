@@ -6,16 +6,16 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty  # noqa: E402
 import physdb  # noqa: E402
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # TARGETS
-# The outline is sized from the synthesized count at 54%. Placement then adds
-# repair buffers and resizes cells by a few percent of the core, so we accept
-# 54 +- 3 points: tight enough to catch a core sized for the wrong netlist or
-# a lost row of cells (one point is about 800 cells), loose enough for repair.
-SLICE_UTILIZATION = (51.0, 57.0)
+SLICE_UTILIZATION = 54.0
+UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_DEFINITION = ("standard cells, taps and macros over the core area, measured on the placed "
+                          "database, without fillers and decaps (LEF CLASS CORE SPACER)")
 BAND_SHARE = 1.0 / 3.0
 CHAIN_LIMIT = 500
 SLVT_SHARE = 0.25
@@ -30,10 +30,8 @@ SLICE_PIN_LAYER = "M5"
 SLICE_SRAMS = {"fakeram_256x128": 2}
 TOP_SRAMS = {"fakeram7_128x64": 2, "fakeram7_64x256": 2}
 SLICE_MASTER = "hsb_slice"
-PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP", "FILL")
-CLOCK_GATE = "ICG"
-LIBERTY_CORNER = "SS"
-TAP = "TAPCELL"
+FILLER_CLASS = "CORE SPACER"
+PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
 EDGE_TOLERANCE = 0.01
 
 
@@ -200,13 +198,17 @@ def core_box(design, library):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
+def physical_only(master):
+    return (master.kind or "").startswith(PHYSICAL_CLASSES)
+
+
 def utilization(design, library):
     area = 0.0
     for comp in design.components.values():
         master = library.macros.get(comp.master)
         if master is None:
             raise CheckError(f"no LEF for {comp.master} ({comp.name})")
-        if comp.master.startswith(PHYSICAL_ONLY) and not comp.master.startswith(TAP):
+        if (master.kind or "").startswith(FILLER_CLASS):
             continue
         area += master.width * master.height
     core = core_box(design, library)
@@ -492,7 +494,7 @@ def check_layers(design, library, settings, level, report):
 def check_slvt(design, library, report):
     cells = [c for c in design.components.values()
              if c.master in library.macros and (library.macros[c.master].kind or "").startswith("CORE")
-             and not c.master.startswith(PHYSICAL_ONLY)]
+             and not physical_only(library.macros[c.master])]
     if not cells:
         report.broken("SLVT share", "no standard cells in the DEF")
         return
@@ -502,65 +504,32 @@ def check_slvt(design, library, report):
                  f"{slvt} of {len(cells)} cells ({100 * share:.1f}%, at most {100 * SLVT_SHARE:.0f}%)")
 
 
-# BUFFERS AND INVERTERS
-# Repair can put any buffer or inverter into a chain or a clock net. Such a cell has one signal
-# input and one signal output in its LEF, and the Liberty function of the output tells a buffer
-# from an inverter.
-LIBERTY_ITEM = re.compile(r'\bcell\s*\(\s*"?(\w+)"?\s*\)|\bpin\s*\(\s*"?(\w+)"?\s*\)|\bfunction\s*:\s*"([^"]*)"')
+# CELL FUNCTIONS
+# Buffers, inverters, scan flops and clock gates are known by their Liberty
+# function, whatever their names, so that any cell that repair puts into a
+# chain or a clock net is followed.
 
-
-def default_liberty():
-    home = os.environ.get("FLOW_HOME")
-    if not home:
-        raise CheckError("FLOW_HOME is not set, so no Liberty can be read")
-    pattern = os.path.join(home, "platforms", "asap7", "lib", "NLDM", f"asap7sc7p5t_*_{LIBERTY_CORNER}_*.lib*")
-    paths = glob.glob(pattern)
-    if not paths:
-        raise CheckError(f"no Liberty matches {pattern}")
-    # Smallest first: buffers and inverters sit in the small files, so reading usually stops there.
-    return sorted(paths, key=os.path.getsize)
-
-
-def buffer_cells(design, library, liberty):
-    wanted = {}
+def read_functions(design, library, paths):
+    wanted = set()
     for name in {c.master for c in design.components.values()}:
         master = library.macros.get(name)
-        if master is None or not (master.kind or "").startswith("CORE"):
-            continue
-        signal = [p for p in master.pins.values() if p.use not in ("POWER", "GROUND")]
-        inputs = [p.name for p in signal if p.direction == "INPUT"]
-        outputs = [p.name for p in signal if p.direction == "OUTPUT"]
-        if len(signal) == 2 and len(inputs) == 1 and len(outputs) == 1:
-            wanted[name] = (inputs[0], outputs[0])
-    functions = {}
-    for path in liberty:
-        if all(name in functions for name in wanted):
-            break
-        cell = pin = None
-        for match in LIBERTY_ITEM.finditer(physdb.read_text(path)):
-            if match.group(1):
-                cell, pin = match.group(1), None
-            elif match.group(2):
-                pin = match.group(2)
-            elif cell in wanted and pin == wanted[cell][1]:
-                functions[cell] = re.sub(r"[\s()]", "", match.group(3))
-    cells = {}                   # master -> (input, output, 1 if it inverts)
-    for name, (source, sink) in wanted.items():
-        function = functions.get(name)
-        if function == source:
-            cells[name] = (source, sink, 0)
-        elif function in (f"!{source}", f"{source}'"):
-            cells[name] = (source, sink, 1)
+        if name != SLICE_MASTER and master is not None and not physical_only(master):
+            wanted.add(name)
+    cells = liberty.Library()
+    try:
+        cells.read(paths or liberty.kit_paths(), wanted)
+    except liberty.LibertyError as error:
+        raise CheckError(str(error))
     return cells
 
 
 # SCAN CHAINS
 
 class Netlist:
-    def __init__(self, design, library, buffers):
+    def __init__(self, design, library, cells):
         self.design = design
         self.library = library
-        self.buffers = buffers
+        self.cells = cells
         self.net_of = {}         # (instance, pin) -> net
         for net, conns in design.nets.items():
             for inst, pin in conns:
@@ -578,14 +547,21 @@ class Netlist:
     def master(self, inst):
         return self.design.components[inst].master
 
+    def function(self, inst):
+        master = self.master(inst)
+        cell = self.cells.get(master)
+        if cell is None:
+            raise CheckError(f"{inst} is a {master}, which no Liberty describes")
+        return cell
+
     def driver(self, net):
         drivers = [(i, p) for i, p in self.design.nets.get(net, []) if
                    (i == "PIN" and self.direction(i, p) == "INPUT") or
                    (i != "PIN" and self.direction(i, p) == "OUTPUT")]
         return drivers[0] if len(drivers) == 1 else None
 
-    def clock_port(self, inst):
-        net = self.net_of.get((inst, "CLK"))
+    def clock_port(self, inst, pin):
+        net = self.net_of.get((inst, pin))
         for _ in range(64):
             if net is None:
                 return None
@@ -595,70 +571,89 @@ class Netlist:
             cell, pin = driver
             if cell == "PIN":
                 return pin
-            master = self.master(cell)
-            if master.startswith(CLOCK_GATE):
-                net = self.net_of.get((cell, "CLK"))
-            elif master in self.buffers:
-                net = self.net_of.get((cell, self.buffers[master][0]))
+            if self.master(cell) == SLICE_MASTER:
+                return None
+            function = self.function(cell)
+            if function.gate and pin == function.gate[1]:
+                net = self.net_of.get((cell, function.gate[0]))
+            elif function.follower and pin == function.follower[1]:
+                net = self.net_of.get((cell, function.follower[0]))
             else:
                 return None
         return None
 
-    # Returns the scan inputs and scan outputs that the net reaches, each with the number of
-    # inverters on the way.
-    def next_stop(self, net):
+    # Returns the scan inputs and scan outputs that the nets reach, each with the number of
+    # inverters on the way and the inversion of the start net that it came from.
+    def next_stop(self, starts):
         stops = []
         seen = set()
-        todo = [(net, 0)]
+        todo = [(net, 0, flip) for net, flip in starts]
         while todo:
-            current, inversions = todo.pop()
+            current, inversions, flip = todo.pop()
             if current in seen:
                 continue
             seen.add(current)
             for inst, pin in self.design.nets.get(current, []):
                 if inst == "PIN":
                     if pin.startswith("scan_out") and self.direction(inst, pin) == "OUTPUT":
-                        stops.append(("PIN", pin, inversions))
+                        stops.append(("PIN", pin, inversions, flip))
                     continue
                 if self.direction(inst, pin) != "INPUT":
                     continue
-                master = self.master(inst)
-                if pin == "SI":
-                    stops.append((inst, pin, inversions))
-                elif master == SLICE_MASTER and pin.startswith("scan_in"):
-                    stops.append((inst, pin, inversions))
-                elif master in self.buffers and pin == self.buffers[master][0]:
-                    _, output, inverts = self.buffers[master]
+                if self.master(inst) == SLICE_MASTER:
+                    if pin.startswith("scan_in"):
+                        stops.append((inst, pin, inversions, flip))
+                    continue
+                function = self.function(inst)
+                if function.scan and pin == function.scan.scan_in:
+                    stops.append((inst, pin, inversions, flip))
+                elif function.follower and pin == function.follower[0]:
+                    _, output, inverts = function.follower
                     out = self.net_of.get((inst, output))
                     if out:
-                        todo.append((out, inversions + inverts))
+                        todo.append((out, inversions + inverts, flip))
         return stops
 
 
-def check_scan(design, library, settings, level, report):
+def check_scan(design, library, settings, level, cells, report):
     limit = int(settings.get("scan_chain_limit", "0") or 0)
     if not design.nets:
         report.broken("scan chains", "the DEF has no NETS")
         return
-    netlist = Netlist(design, library, buffer_cells(design, library, default_liberty()))
+    netlist = Netlist(design, library, cells)
     problems = []
+
+    # every standard cell and macro is described, so none escapes the flop census
+    undescribed = sorted((c.name, c.master) for c in design.components.values()
+                         if c.master != SLICE_MASTER and c.master in library.macros
+                         and not physical_only(library.macros[c.master]) and c.master not in cells)
+    if undescribed:
+        problems.append(f"{len(undescribed)} instances of cells that no Liberty describes, first {undescribed[0][0]} "
+                        f"({undescribed[0][1]})")
 
     # the slices' own chains pass through the top
     passed = []
     for bit in scan_bits(design):
         net = netlist.net_of.get(("PIN", f"scan_in[{bit}]"))
-        stops = netlist.next_stop(net) if net else []
+        try:
+            stops = netlist.next_stop([(net, 0)]) if net else []
+        except CheckError:
+            continue
         if len(stops) != 1 or stops[0][0] == "PIN" or design.components[stops[0][0]].master != SLICE_MASTER:
             continue
-        inst, pin, _ = stops[0]
+        inst, pin, _, _ = stops[0]
         out = netlist.net_of.get((inst, pin.replace("scan_in", "scan_out")))
-        if not out or [stop[:2] for stop in netlist.next_stop(out)] != [("PIN", f"scan_out[{bit}]")]:
+        try:
+            ends = [stop[:2] for stop in netlist.next_stop([(out, 0)])] if out else []
+        except CheckError as error:
+            ends = [str(error)]
+        if ends != [("PIN", f"scan_out[{bit}]")]:
             problems.append(f"{inst}/{pin.replace('scan_in', 'scan_out')} does not reach scan_out[{bit}]")
         passed.append(bit)
     plan = scan_plan(settings, [b for b in scan_bits(design) if b not in passed])
 
-    flops = {c.name for c in design.components.values() if c.master.startswith(("SDF", "DFF"))}
-    unscanned = sorted(c for c in flops if not design.components[c].master.startswith("SDF"))
+    flops = {c.name for c in design.components.values() if c.master in cells and cells.get(c.master).is_flop}
+    unscanned = sorted(c for c in flops if not cells.get(design.components[c].master).scan)
     on_chain = set()
     lengths = []
     inverters = 0
@@ -669,19 +664,23 @@ def check_scan(design, library, settings, level, report):
             if port not in design.pins:
                 problems.append(f"no port {port}")
                 continue
-            net = netlist.net_of.get(("PIN", port))
+            starts = [(netlist.net_of[("PIN", port)], 0)] if ("PIN", port) in netlist.net_of else []
             count = 0
             inversions = 0
             domains = set()
             ended = None
             for _ in range(100000):
-                stops = netlist.next_stop(net) if net else []
+                try:
+                    stops = netlist.next_stop(starts)
+                except CheckError as error:
+                    problems.append(f"chain {bit} after {count} flops: {error}")
+                    break
                 if len(stops) != 1:
                     problems.append(f"chain {bit} splits or stops after {count} flops ({len(stops)} next pins)")
                     break
-                inst, pin, crossed = stops[0]
+                inst, pin, crossed, flip = stops[0]
                 inverters += crossed
-                inversions += crossed
+                inversions += crossed + flip
                 if inst == "PIN":
                     ended = pin
                     break
@@ -690,13 +689,14 @@ def check_scan(design, library, settings, level, report):
                     break
                 on_chain.add(inst)
                 count += 1
-                domains.add(netlist.clock_port(inst))
-                # The kit's scan flops shift out through QN, which inverts.
-                if (inst, "QN") in netlist.net_of:
-                    net = netlist.net_of[(inst, "QN")]
-                    inversions += 1
-                else:
-                    net = netlist.net_of.get((inst, "Q"))
+                scan = netlist.function(inst).scan
+                try:
+                    domains.add(netlist.clock_port(inst, scan.clock))
+                except CheckError as error:
+                    problems.append(f"chain {bit} clock of {inst}: {error}")
+                    domains.add(None)
+                starts = [(netlist.net_of[(inst, pin)], flips) for pin, flips in scan.outputs.items()
+                          if (inst, pin) in netlist.net_of]
             if ended is None:
                 continue
             if ended != f"scan_out[{bit}]":
@@ -747,28 +747,53 @@ def run(args, report):
     design = physdb.Design(args.def_file, want=("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"))
     report.info("design", f"{design.name}, {os.path.basename(design.path)}, {len(design.components)} instances")
     steps = [("placed", lambda: check_placed(design, report))]
+
+    # UTILIZATION
+    # The target applies to the placed database. The routed figure, with the clock
+    # tree, hold and repair buffers, is shown beside it and not judged.
+    def utilization_figures(target):
+        placed, core = utilization(design, library)
+        text = f"placed {placed:.2f}%{target}"
+        if args.routed_def:
+            routed_design = physdb.Design(args.routed_def, want=("COMPONENTS",))
+            if routed_design.name != design.name:
+                raise CheckError(f"the routed DEF holds {routed_design.name}, not {design.name}")
+            routed, _ = utilization(routed_design, library)
+            text += f", routed {routed:.2f}% (not judged)"
+        else:
+            text += ", routed not given"
+        return placed, f"{text}, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um"
+
     if args.level == "slice":
         def slice_utilization():
-            value, core = utilization(design, library)
-            report.check("utilization", SLICE_UTILIZATION[0] <= value <= SLICE_UTILIZATION[1],
-                         f"{value:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
-                         f"(cells, taps and macros; {SLICE_UTILIZATION[0]:g} to {SLICE_UTILIZATION[1]:g}%)")
+            low = SLICE_UTILIZATION - UTILIZATION_TOLERANCE
+            high = SLICE_UTILIZATION + UTILIZATION_TOLERANCE
+            report.info("utilization definition", f"{UTILIZATION_DEFINITION}, target {SLICE_UTILIZATION:g}% "
+                        f"with {low:g} to {high:g}% accepted")
+            placed, text = utilization_figures(f" (target {SLICE_UTILIZATION:g}%, {low:g} to {high:g}%)")
+            report.check("utilization", low <= placed <= high, text)
         steps += [("utilization", slice_utilization),
                   ("keep-outs", lambda: check_bands(design, library, report)),
                   ("pin sides", lambda: check_pin_sides_slice(design, report)),
                   ("macro orientation", lambda: check_macros_slice(design, library, report))]
     else:
         def top_utilization():
-            value, core = utilization(design, library)
-            report.info("utilization", f"{value:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
-                        "(cells, taps, macros and slices; no target at the top)")
+            report.info("utilization definition", f"{UTILIZATION_DEFINITION}, the slices counted as macros, "
+                        "no target at the top")
+            _, text = utilization_figures("")
+            report.info("utilization", text)
         steps += [("utilization", top_utilization),
                   ("outline", lambda: check_outline(design, report)),
                   ("channels", lambda: check_channels(design, library, report)),
                   ("pin sides", lambda: check_pin_sides_top(design, report)),
                   ("macro orientation", lambda: check_macros_top(design, library, report))]
+
+    # SCAN AND CELL MIX
+    def scan_chains():
+        cells = read_functions(design, library, args.liberty)
+        check_scan(design, library, settings, args.level, cells, report)
     steps += [("routing layers", lambda: check_layers(design, library, settings, args.level, report)),
-              ("scan chains", lambda: check_scan(design, library, settings, args.level, report)),
+              ("scan chains", scan_chains),
               ("SLVT share", lambda: check_slvt(design, library, report))]
     for name, step in steps:
         try:
@@ -782,7 +807,9 @@ def main():
     parser.add_argument("--level", choices=("slice", "top"), required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the level")
     parser.add_argument("--settings", required=True, help="the level's flow settings (Tcl)")
+    parser.add_argument("--routed-def", help="routed DEF of the same level, for its utilization beside the placed one")
     parser.add_argument("--lef", action="append", help="more LEFs, such as the slice's abstract at the top")
+    parser.add_argument("--liberty", action="append", help="Liberty files, by default the kit's at the slow corner")
     parser.add_argument("--report", help="write the report here too")
     args = parser.parse_args()
     report = Report()

@@ -84,6 +84,48 @@ expect targets_cut_short fail "FAIL input: cannot check" "no END DESIGN" -- \
 expect targets_no_settings fail "FAIL input: cannot check" -- \
   python3 scripts/check_targets.py --level slice --def $targets/slice_bad.def --settings $targets/missing.tcl
 
+# Buffers, inverters and scan flops are known by their Liberty function. The chain's input
+# inverter made a buffer leaves its two clock inverters, so the chain ends inverted.
+expect targets_inverted_chain pass "2 inverters on the chains, 1 chains inverted end to end" "TARGETS PASS" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_inverted_chain.def --settings $targets/slice_good.tcl
+expect targets_unknown_cell fail "chain 0 after 3 flops: u_hold0 is a HB1xp67_ASAP7_75t_X, which no Liberty describes" \
+  "1 instances of cells that no Liberty describes, first u_hold0 (HB1xp67_ASAP7_75t_X)" "TARGETS FAIL" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_unknown_cell.def --settings $targets/slice_good.tcl \
+  --lef $targets/unknown_cell.lef
+expect targets_two_input_gate fail "chain 0 splits or stops after 2 flops (0 next pins)" \
+  "1 scan flops on no chain, first r2" "TARGETS FAIL" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_two_input_gate.def --settings $targets/slice_good.tcl
+
+# Utilization is judged at placement, 54% within one point, and the routed figure, without
+# fillers and decaps, is only shown.
+expect targets_narrow_core fail "FAIL utilization: placed 55.62% (target 54%, 53 to 55%)" "TARGETS FAIL" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_narrow_core.def --settings $targets/slice_good.tcl
+expect targets_routed pass "PASS utilization: placed 53.99% (target 54%, 53 to 55%), routed 54.49% (not judged)" \
+  "INFO utilization definition: standard cells, taps and macros over the core area" "TARGETS PASS" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_good.def --settings $targets/slice_good.tcl \
+  --routed-def $targets/slice_routed.def
+expect targets_routed_cut_short fail "FAIL utilization: cannot check" "no END DESIGN" -- \
+  python3 scripts/check_targets.py --level slice --def $targets/slice_good.def --settings $targets/slice_good.tcl \
+  --routed-def $targets/cut_short.def
+
+# SCAN CHAIN TRACE
+# A small chain through clock inverters, a hold buffer and a buffer in all three threshold
+# flavours, its clock through two inverters and a clock gate.
+trace=tests/cases/scan_flush
+trace_words=(--top hsb_slice --report $trace/trace_chain.txt --chains 1)
+expect trace_inverters pass "chain   0 clk   length    3 traced    3 inverted PASS" "SCAN TRACE PASS" -- \
+  python3 scripts/scan_trace.py "${trace_words[@]}" --netlist $trace/trace_inverters.v --plan "$out/trace_inverters.svh"
+expect trace_unknown_cell fail "q0 reaches u_hold0, a HB1xp67_ASAP7_75t_X, which no Liberty describes" \
+  "SCAN TRACE FAIL: 1 of 1 chains, 1 plan faults" -- \
+  python3 scripts/scan_trace.py "${trace_words[@]}" --netlist $trace/trace_unknown_cell.v --plan "$out/trace_unknown_cell.svh"
+expect trace_two_input_gate fail "FAIL broken after r1" "SCAN TRACE FAIL: 1 of 1 chains" -- \
+  python3 scripts/scan_trace.py "${trace_words[@]}" --netlist $trace/trace_two_input_gate.v --plan "$out/trace_two_input_gate.svh"
+expect trace_inverted_clock fail "FAIL shifts on the falling edge of clk" "SCAN TRACE FAIL: 1 of 1 chains" -- \
+  python3 scripts/scan_trace.py "${trace_words[@]}" --netlist $trace/trace_inverted_clock.v --plan "$out/trace_inverted_clock.svh"
+expect trace_no_liberty fail "SCAN TRACE FAIL: cannot read the Liberty: no Liberty file" -- \
+  python3 scripts/scan_trace.py "${trace_words[@]}" --netlist $trace/trace_inverters.v --plan "$out/trace_no_liberty.svh" \
+  --liberty $trace/missing.lib
+
 # IR COMPARISON
 # The estimate must not fall below the routed drop, and a report without the drop can't pass.
 compare=tests/cases/ir_compare

@@ -112,6 +112,29 @@ broken scan_crossed_inputs "$top" cross u_slice0 scan_in 0 1 &&
     "SCAN SHIFT FAIL: hsb_top 90 of 92 chains" -- \
     flush top scan_crossed_inputs 92 "$out/scan_crossed_inputs.v" "$top_report" "$slice" "$slice_report"
 
+# CELLS BY FUNCTION
+# A clock inverter in front of a chain flop is followed by its Liberty function, so
+# chain 3 turns from inverted to direct and still shifts.
+broken scan_clock_inverter "$slice" insert 3 100 CKINVDCx5p33_ASAP7_75t_R A Y &&
+  expect scan_clock_inverter pass "SCAN hsb_slice chain 3 clk length 395 direct PASS" "SCAN TRACE PASS: 18 chains" \
+    "SCAN FLUSH PASS: hsb_slice" -- \
+    flush slice scan_clock_inverter 18 "$out/scan_clock_inverter.v" "$slice_report"
+
+# The same place with a hold buffer of a flavour that no Liberty describes. The
+# simulator has no model for it either, so only the trace runs.
+broken scan_unknown_cell "$slice" insert 3 100 HB1xp67_ASAP7_75t_X A Y &&
+  expect scan_unknown_cell fail "scan_case_cell, a HB1xp67_ASAP7_75t_X, which no Liberty describes" \
+    "SCAN TRACE FAIL: 1 of 18 chains, 1 plan faults" -- \
+    python3 scripts/scan_trace.py --top hsb_slice --netlist "$out/scan_unknown_cell.v" --report "$slice_report" \
+    --chains 18 --plan "$out/scan_unknown_cell.svh"
+
+# A NAND with one input tied high shifts like an inverter, but only one-input cells
+# are followed, so the trace breaks there and the flush fails.
+broken scan_two_input_gate "$slice" insert 3 100 NAND2xp5_ASAP7_75t_R A Y "B=1'b1" &&
+  expect scan_two_input_gate fail "chain   3 clk   length  395 traced    - -        FAIL broken after" \
+    "SCAN FLUSH FAIL: hsb_slice: the chain trace failed" -- \
+    flush slice scan_two_input_gate 18 "$out/scan_two_input_gate.v" "$slice_report"
+
 # FOUR-STATE RESET SIMULATION
 # The slice's reset register held inactive, so the slices at both levels keep their unknown state.
 broken fourstate_no_slice_reset "$slice" tie 'reset_n$_DFF_P_' D "1'b1" &&

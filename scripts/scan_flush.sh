@@ -51,10 +51,9 @@ rm -f "$out/scan_plan.svh" "$out/sim.log"
 
 # CHAIN TRACE
 # Lengths, order and clocks from the netlist against the stitch reports, and the
-# inversion of each chain, which the bench expects.
-kit="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7"
+# inversion of each chain, which the bench expects. The trace reads the kit's
+# Liberty to know each cell by its function.
 python3 "$root/scripts/scan_trace.py" --top "hsb_$level" --netlist "${netlists[@]}" \
-  --lef "$kit"/lef/asap7sc7p5t_28_*_1x_*.lef "$kit"/lef/fakeram*.lef \
   --report "$report" "${block_words[@]}" --chains "$chains" --plan "$out/scan_plan.svh" \
   > "$out/trace.log" 2>&1
 traced=$?

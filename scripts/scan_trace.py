@@ -1,41 +1,18 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
-SCAN_FLOP = re.compile(r"SDF[HL]x")
-BUFFER = re.compile(r"(BUF|HB\d|CKBUF)")
-INVERTER = re.compile(r"(INV|CKINV)")
-CLOCK_GATE = re.compile(r"ICGx")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty  # noqa: E402
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOhHdD][0-9a-fA-FxXzZ_?]+|\d+|[.(){}\[\]:,]")
 STATEMENT = re.compile(r"([^;]*);")
 
 
 class TraceError(Exception):
     pass
-
-
-# LIBRARY PINS
-
-def read_lef_directions(paths):
-    directions = {}
-    for path in paths:
-        macro = pin = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                    directions.setdefault(macro, {})
-                elif words[0] == "PIN" and macro:
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and macro and pin:
-                    directions[macro][pin] = words[1].rstrip(";").upper()
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = pin = None
-    return directions
 
 
 # NETLIST
@@ -136,19 +113,27 @@ def parse_netlists(paths):
 # CONNECTIVITY
 
 class Level:
-    def __init__(self, module, modules, directions):
+    def __init__(self, module, modules, library):
         self.module = module
         self.modules = modules
+        self.library = library
         self.loads = {}
         self.drivers = {}
-        self.directions = directions
+        self.undescribed = {}        # instance -> cell that no Liberty describes
+        self.undescribed_nets = {}   # net -> such an instance on it
         for name, (cell, pins) in module.instances.items():
+            if cell not in modules and cell not in library:
+                self.undescribed[name] = cell
+                for bits in pins.values():
+                    for net in bits:
+                        self.undescribed_nets.setdefault(net, name)
+                continue
             for pin, bits in pins.items():
                 direction = self.direction(cell, pin)
                 for index, net in enumerate(bits):
-                    if direction == "INPUT":
+                    if direction == "input":
                         self.loads.setdefault(net, []).append((name, pin, index))
-                    elif direction == "OUTPUT":
+                    elif direction == "output":
                         self.drivers[net] = (name, pin, index)
         for target, source in module.assigns:
             self.loads.setdefault(source, []).append(("=", target, 0))
@@ -164,30 +149,25 @@ class Level:
 
     def direction(self, cell, pin):
         if cell in self.modules:
-            kind = self.modules[cell].ports.get(pin)
-            return {"input": "INPUT", "output": "OUTPUT"}.get(kind, "INOUT")
-        pins = self.directions.get(cell)
-        if pins is None:
-            raise TraceError(f"{self.module.name}: no LEF for cell {cell}")
-        return pins.get(pin, "INOUT")
+            return self.modules[cell].ports.get(pin, "inout")
+        return self.library.get(cell).directions.get(pin, "inout")
 
-    def output_of(self, name):
-        cell, pins = self.module.instances[name]
-        for pin, bits in pins.items():
-            if self.direction(cell, pin) == "OUTPUT":
-                return bits[0]
-        return None
+    def visit(self, net):
+        if net in self.undescribed_nets:
+            name = self.undescribed_nets[net]
+            raise TraceError(f"{net} reaches {name}, a {self.undescribed[name]}, which no Liberty describes")
 
-    def forward(self, start):
-        """Scan pins, block scan inputs and output ports that a net reaches through buffers and inverters."""
+    def forward(self, starts):
+        """Scan inputs, block scan inputs and scan outputs that nets reach through buffers and inverters."""
         hits = []
-        stack = [(start, 0)]
+        stack = list(starts)
         seen = set()
         while stack:
             net, inverted = stack.pop()
             if net in seen:
                 continue
             seen.add(net)
+            self.visit(net)
             if net in self.output_bits and net.startswith("scan_out["):
                 hits.append(("port", net, inverted))
             for name, pin, index in self.loads.get(net, []):
@@ -195,21 +175,25 @@ class Level:
                     stack.append((pin, inverted))
                     continue
                 cell, pins = self.module.instances[name]
-                if BUFFER.match(cell) or INVERTER.match(cell):
-                    out = self.output_of(name)
-                    if out is not None:
-                        stack.append((out, inverted ^ bool(INVERTER.match(cell))))
-                elif SCAN_FLOP.match(cell) and pin == "SI":
+                if cell in self.modules:
+                    if pin == "scan_in":
+                        bit = self.modules[cell].port_bits("scan_in")[index]
+                        hits.append(("block", (name, bit), inverted))
+                    continue
+                function = self.library.get(cell)
+                follower = function.follower
+                scan = function.scan
+                if follower and pin == follower[0] and follower[1] in pins:
+                    stack.append((pins[follower[1]][0], inverted ^ follower[2]))
+                elif scan and pin == scan.scan_in:
                     hits.append(("flop", name, inverted))
-                elif cell in self.modules and pin == "scan_in":
-                    bit = self.modules[cell].port_bits("scan_in")[index]
-                    hits.append(("block", (name, bit), inverted))
         return hits
 
     def clock_source(self, net):
         """The input port that drives a clock net, through buffers, inverters and clock gates."""
         inverted = 0
         for _ in range(64):
+            self.visit(net)
             if net in self.input_bits:
                 return net, inverted
             driver = self.drivers.get(net)
@@ -220,11 +204,15 @@ class Level:
                 net = pin
                 continue
             cell, pins = self.module.instances[name]
-            if BUFFER.match(cell) or INVERTER.match(cell):
-                net = pins["A"][0]
-                inverted ^= bool(INVERTER.match(cell))
-            elif CLOCK_GATE.match(cell):
-                net = pins["CLK"][0]
+            function = None if cell in self.modules else self.library.get(cell)
+            follower = function.follower if function else None
+            gate = function.gate if function else None
+            if follower and pin == follower[1]:
+                net = pins[follower[0]][0]
+                inverted ^= follower[2]
+            elif gate and pin == gate[1]:
+                net = pins[gate[0]][0]
+                inverted ^= gate[2]
             else:
                 return f"{cell} {name}", inverted
         return f"too deep at {net}", inverted
@@ -246,10 +234,11 @@ def trace_chain(levels, module_name, bit, cache):
         return cache[key]
     level = levels[module_name]
     chain = Chain()
-    net = f"scan_in[{bit}]"
+    starts = [(f"scan_in[{bit}]", 0)]
     visited = set()
     while True:
-        hits = level.forward(net)
+        hits = level.forward(starts)
+        net = starts[0][0]
         if not hits:
             where = chain.members[-1] if chain.members else net
             raise TraceError(f"broken after {where}: its output reaches no scan input or scan_out")
@@ -266,12 +255,16 @@ def trace_chain(levels, module_name, bit, cache):
                 raise TraceError(f"loops back to {target}")
             visited.add(target)
             cell, pins = level.module.instances[target]
+            scan = level.library.get(cell).scan
             chain.members.append(target)
-            chain.inverted ^= 1
-            source, clock_inverted = level.clock_source(pins["CLK"][0])
-            edge = "rise" if (cell.startswith("SDFH")) != bool(clock_inverted) else "fall"
+            if scan.clock not in pins:
+                raise TraceError(f"{target} has no clock")
+            source, clock_inverted = level.clock_source(pins[scan.clock][0])
+            edge = scan.edge if not clock_inverted else {"rise": "fall", "fall": "rise"}[scan.edge]
             chain.clocks.add((source, edge))
-            net = pins["QN"][0]
+            starts = [(pins[pin][0], inverts) for pin, inverts in sorted(scan.outputs.items()) if pin in pins]
+            if not starts:
+                raise TraceError(f"{target} ({cell}) has no scan output connected")
             continue
         name, block_bit = target
         if name in visited:
@@ -290,7 +283,7 @@ def trace_chain(levels, module_name, bit, cache):
                 edge = "fall" if edge == "rise" else "rise"
             chain.clocks.add((outer, edge))
         out_index = level.modules[cell].port_bits("scan_out").index(inner.end)
-        net = pins["scan_out"][out_index]
+        starts = [(pins["scan_out"][out_index], 0)]
     cache[key] = chain
     return chain
 
@@ -329,7 +322,7 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist from scan_in to scan_out.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", nargs="+", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", help="Liberty files, by default the kit's at the slow corner")
     parser.add_argument("--report", required=True, help="stitch report of the top")
     parser.add_argument("--block", nargs="*", default=[], metavar="INSTANCE=REPORT:FIRST_BIT",
                         help="a block instance whose chains the top passes on, its stitch report and first top bit")
@@ -337,8 +330,13 @@ def main():
     parser.add_argument("--plan", required=True, help="SystemVerilog include for the bench")
     arguments = parser.parse_args()
 
-    directions = read_lef_directions(arguments.lef)
     failures = []
+    library = liberty.Library()
+    try:
+        library.read(arguments.liberty or liberty.kit_paths())
+    except (liberty.LibertyError, OSError) as error:
+        print(f"SCAN TRACE FAIL: cannot read the Liberty: {error}")
+        return 1
     try:
         modules = parse_netlists(arguments.netlist)
     except (OSError, ValueError, IndexError) as error:
@@ -348,11 +346,17 @@ def main():
         print(f"SCAN TRACE FAIL: no module {arguments.top} in {' '.join(arguments.netlist)}")
         return 1
     top = modules[arguments.top]
-    try:
-        levels = {name: Level(module, modules, directions) for name, module in modules.items()}
-    except TraceError as error:
-        print(f"SCAN TRACE FAIL: {error}")
-        return 1
+    levels = {name: Level(module, modules, library) for name, module in modules.items()}
+
+    # CELLS
+    # Every cell must be a module of the netlists or be described by the Liberty, since
+    # the trace decides by function which cells it passes through.
+    for name, level in sorted(levels.items()):
+        if level.undescribed:
+            cells = sorted(set(level.undescribed.values()))
+            failures.append(f"{name} has {len(level.undescribed)} instances of cells that no Liberty describes: "
+                            f"{', '.join(cells[:6])}")
+            print(f"trace {name} FAIL {failures[-1]}")
 
     # PLAN
     width = len(top.port_bits("scan_in")) if "scan_in" in top.ports else 0
@@ -382,6 +386,8 @@ def main():
             problems.append(str(error))
         except KeyError as error:
             problems.append(f"no connection for {error}")
+        except liberty.LibertyError as error:
+            problems.append(str(error))
         if chain is not None:
             row["traced"] = len(chain.members)
             row["inverted"] = chain.inverted

@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", help="stitch report, for cases that name a chain position")
-    parser.add_argument("case", choices=["swap", "cut", "no-enable", "tie", "cross"])
+    parser.add_argument("case", choices=["swap", "cut", "no-enable", "tie", "cross", "insert"])
     parser.add_argument("words", nargs="+")
     arguments = parser.parse_args()
     with open(arguments.netlist) as netlist:
@@ -80,6 +80,19 @@ def main():
     elif arguments.case == "no-enable":
         chain, index = (int(word) for word in arguments.words)
         text = connect(text, read_chain(arguments.report, chain)[index], "SE", "1'b0")
+
+    # A cell put in front of a chain flop's scan input, its other inputs tied as given
+    elif arguments.case == "insert":
+        chain, index, cell, source, sink = arguments.words[:5]
+        ties = [word.split("=", 1) for word in arguments.words[5:]]
+        flop = read_chain(arguments.report, int(chain))[int(index)]
+        into = pin_net(text, flop, "SI")
+        text = connect(text, flop, "SI", "scan_case_net")
+        start, _ = instance_span(text, flop)
+        line = text.rindex("\n", 0, start) + 1
+        pins = [f".{source}({into})", f".{sink}(scan_case_net)"] + [f".{pin}({net})" for pin, net in ties]
+        text = (text[:line] + "  wire scan_case_net;\n"
+                + f"  {cell} scan_case_cell ({', '.join(pins)});\n" + text[line:])
 
     # Any pin of a named instance tied to a constant
     elif arguments.case == "tie":
