@@ -19,7 +19,7 @@ level_sdc = $(wildcard constraints/$(1).*.sdc) constraints/derates.sdc /opt/sign
 
 .PHONY: pictures bumps integrity-slice cases-integrity fourstate fourstate-netlist cases targets targets-slice ir-estimate signoff-function
 .PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed place-slice place-top route-slice route-top views-slice sim early ci clean FORCE
-.PHONY: cts-slice cts-top finish-slice finish-top views-slice-placed handoff handoff-slice handoff-top signoff
+.PHONY: cts-slice cts-top finish-slice finish-top views-slice-placed handoff signoff
 all: synth-slice synth-top
 
 # RTL OF EACH LEVEL
@@ -198,14 +198,128 @@ $(SLICE_ROUTED_VIEWS)/$(SLICE)_%.lib: $(SLICE_ROUTED_VIEWS)/%.sha
 	@$(call slice_view_words,$*)
 
 # HAND-OFF
-# GDS, netlist, parasitics and constraints of each level, and the slice's abstract and timing views
-handoff-slice: $(BUILD)/$(SLICE)/final/$(SLICE).gds $(call final_files,$(SLICE)) $(SLICE_HANDOFF_VIEWS)
-	@mkdir -p $(BUILD)/$(SLICE)/handoff && cp -u $^ $(BUILD)/$(SLICE)/handoff/
+# Everything that chip integration takes, in one folder with a manifest. Each view comes from the routed
+# top in an OpenROAD session of its own, in a folder of its own that links to the top's database: the
+# abstract, one timing view for each corner and mode (one corner loaded), and each mode's constraints
+# as timed. The timing views are handed over once a corner where both modes give the same arcs, else
+# once a corner and mode. The IR reports come last, from make ir-estimate and from the top's whole
+# sign-off run. Those runs are not started here, and the hand-off fails without their reports.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/$(TOP)/handoff
+HANDOFF_VIEWS_DIR := $(HANDOFF_WORK)/views
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS_DIR)/$(TOP)_$(corner)_$(mode).lib))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP).$(mode).sdc)
+HANDOFF_VIEWS_SDC := constraints/$(TOP)_views.func.sdc constraints/$(TOP)_views.shift.sdc
+HANDOFF_ROUTED := $(TOP_LAYOUT)/11_eco.odb $(FLOW_COMMON) flow/settings_$(TOP).tcl $(TOP_SDC_ALL) $(SLICE_HANDOFF_VIEWS)
+HANDOFF_COPIES := $(BUILD)/$(TOP)/final/$(TOP).gds $(foreach level,$(TOP) $(SLICE),$(foreach suffix,v spef,$(BUILD)/$(level)/final/$(level).$(suffix)))
+IR_ROUTED := $(BUILD)/signoff/$(TOP)
+IR_PICTURE := runs/pictures/$(TOP)_ir.png
 
-handoff-top: $(BUILD)/$(TOP)/final/$(TOP).gds $(call final_files,$(TOP))
-	@mkdir -p $(BUILD)/$(TOP)/handoff && cp -u $^ $(BUILD)/$(TOP)/handoff/
+# $(1) session folder under HANDOFF_WORK, $(2) script, $(3) more variables
+handoff_session = mkdir -p $(HANDOFF_WORK)/$(1)/reports \
+	&& ln -sf $(abspath $(TOP_LAYOUT))/11_eco.odb $(abspath $(TOP_LAYOUT))/11_eco.spef $(HANDOFF_WORK)/$(1)/ \
+	&& ln -sf $(abspath $(TOP_LAYOUT))/reports/bumps.txt $(HANDOFF_WORK)/$(1)/reports/ \
+	&& $(call layout_stage,$(TOP),$(HANDOFF_WORK)/$(1),$(TOP_SYNTH)/$(TOP).v,$(2),$(TOP_LAYOUT_MORE) $(3))
 
-handoff: handoff-slice handoff-top
+.PHONY: handoff-views abstract-check cases-abstract
+handoff_lef_words = $(call handoff_session,lef,flow/handoff_lef.tcl,HANDOFF_DIR=$(HANDOFF))
+handoff_lib_words = $(call handoff_session,$(1),flow/handoff_lib.tcl,HANDOFF_DIR=$(HANDOFF_VIEWS_DIR) \
+	CORNER=$(firstword $(subst _, ,$(1))) MODE=$(lastword $(subst _, ,$(1))) \
+	VIEWS_SDC=constraints/$(TOP)_views.$(lastword $(subst _, ,$(1))).sdc)
+handoff_sdc_words = $(call handoff_session,sdc_$(1),flow/handoff_sdc.tcl,HANDOFF_DIR=$(HANDOFF) MODE=$(1) \
+	MODE_SDC=constraints/$(TOP).$(1).sdc)
+
+.SECONDARY: $(HANDOFF_WORK)/lef.sha $(foreach run,$(notdir $(HANDOFF_LIBS:.lib=)),$(HANDOFF_WORK)/$(run:$(TOP)_%=lib_%).sha) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sha)
+$(HANDOFF_WORK)/lef.sha: $(TOP_LAYOUT)/11_eco.odb FORCE | tools-versions
+	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_lef.tcl,$(handoff_lef_words))
+
+$(HANDOFF_WORK)/lib_%.sha: $(TOP_LAYOUT)/11_eco.odb FORCE | tools-versions
+	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_lib.tcl $(HANDOFF_VIEWS_SDC),$(call handoff_lib_words,$*))
+
+$(HANDOFF_WORK)/sdc_%.sha: $(TOP_LAYOUT)/11_eco.odb FORCE | tools-versions
+	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_sdc.tcl,$(call handoff_sdc_words,$*))
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/lef.sha
+	@echo "abstract of $(TOP): $(HANDOFF_WORK)/lef/handoff_lef.log"
+	@$(handoff_lef_words)
+
+$(HANDOFF_VIEWS_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib_%.sha
+	@echo "timing view of $(TOP), $*: $(HANDOFF_WORK)/$*/handoff_lib.log"
+	@$(call handoff_lib_words,$*)
+
+$(HANDOFF)/$(TOP).%.sdc: $(HANDOFF_WORK)/sdc_%.sha
+	@echo "constraints of $(TOP), $*: $(HANDOFF_WORK)/sdc_$*/handoff_sdc.log"
+	@$(call handoff_sdc_words,$*)
+
+# The plan is read from the routed DEF, and the IR runs' feed points must lie on its straps.
+$(HANDOFF)/$(TOP).bump_plan.rst: $(BUILD)/$(TOP)/final/$(TOP).def signoff/$(TOP).bumps.toml scripts/bump_plan.py scripts/bump_sources.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/bump_plan.py --def $< --sources signoff/$(TOP).bumps.toml \
+	  --csv $(HANDOFF)/$(TOP).bump_plan.csv --rst $@
+
+handoff-views: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/$(TOP).bump_plan.rst $(HANDOFF_COPIES)
+
+handoff: handoff-views
+	@test -f $(IR_REPORTS)/$(TOP).txt -a -f $(IR_REPORTS)/$(SLICE).txt \
+	  || { echo "handoff: no floorplan IR reports in $(IR_REPORTS)/: run make ir-estimate first"; exit 1; }
+	@test -f $(IR_ROUTED)/report.json -a -d $(IR_ROUTED)/ir \
+	  || { echo "handoff: no routed IR in $(IR_ROUTED)/: run the top's whole sign-off first"; exit 1; }
+	cp $(HANDOFF_COPIES) signoff/$(TOP).bumps.toml $(HANDOFF)/
+	cp $(IR_REPORTS)/$(TOP).txt $(HANDOFF)/$(TOP).ir_estimate.txt
+	cp $(IR_REPORTS)/$(SLICE).txt $(HANDOFF)/$(SLICE).ir_estimate.txt
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --views $(HANDOFF_VIEWS_DIR) --routed-ir $(IR_ROUTED) \
+	  --picture $(IR_PICTURE)
+
+# ABSTRACT CHECK
+# The top's timing views at SS and FF in both modes against the flat design, characterized in the same
+# way from both levels' final netlists and parasitics, and the abstract against the routed DEF.
+ABSTRACT_CHECK := $(BUILD)/abstract_check
+ABSTRACT_RUNS := ss_func ss_shift ff_func ff_shift
+
+# $(1) corner, $(2) mode
+abstract_flat = mkdir -p $(ABSTRACT_CHECK) && env PLATFORM_DIR=$(KIT) CORNER=$(1) MODE=$(2) \
+	VIEWS_SDC=constraints/$(TOP)_views.$(2).sdc FLAT_LIB=$(ABSTRACT_CHECK)/flat_$(1)_$(2).lib \
+	TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v \
+	TOP_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(ABSTRACT_CHECK)/flat_$(1)_$(2).log scripts/abstract_check.tcl \
+	> /dev/null || { tail -5 $(ABSTRACT_CHECK)/flat_$(1)_$(2).log; exit 1; }
+
+$(ABSTRACT_CHECK)/flat_%.lib: $(FLAT_FINALS) scripts/abstract_check.tcl flow/libraries.tcl $(HANDOFF_VIEWS_SDC)
+	@echo "flat view, $*: $(ABSTRACT_CHECK)/flat_$*.log"
+	@$(call abstract_flat,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
+
+abstract-check: $(foreach run,$(ABSTRACT_RUNS),$(ABSTRACT_CHECK)/flat_$(run).lib $(HANDOFF_VIEWS_DIR)/$(TOP)_$(run).lib) \
+  $(HANDOFF)/$(TOP).lef $(BUILD)/$(TOP)/final/$(TOP).def
+	@status=0; \
+	for run in $(ABSTRACT_RUNS); do \
+	  python3 scripts/abstract_check.py timing --view $(HANDOFF_VIEWS_DIR)/$(TOP)_$$run.lib --flat $(ABSTRACT_CHECK)/flat_$$run.lib \
+	    --report $(ABSTRACT_CHECK)/$$run.txt > /dev/null || status=1; \
+	  tail -1 $(ABSTRACT_CHECK)/$$run.txt; \
+	done; \
+	python3 scripts/abstract_check.py lef --lef $(HANDOFF)/$(TOP).lef --def $(BUILD)/$(TOP)/final/$(TOP).def \
+	  --report $(ABSTRACT_CHECK)/lef.txt > /dev/null || status=1; \
+	tail -1 $(ABSTRACT_CHECK)/lef.txt; \
+	exit $$status
+
+# The comparisons must fail on a view with one arc changed, on an abstract with one pin moved and on
+# feed points with one off its strap.
+ABSTRACT_CASES := $(BUILD)/cases/abstract_check
+cases-abstract: $(ABSTRACT_CHECK)/flat_ss_func.lib $(HANDOFF_VIEWS_DIR)/$(TOP)_ss_func.lib $(HANDOFF)/$(TOP).lef \
+  $(BUILD)/$(TOP)/final/$(TOP).def
+	tests/cases/abstract_check/bad_inputs.sh $(ABSTRACT_CASES) $(HANDOFF_VIEWS_DIR)/$(TOP)_ss_func.lib $(HANDOFF)/$(TOP).lef \
+	  signoff/$(TOP).bumps.toml
+	python3 scripts/abstract_check.py timing --view $(ABSTRACT_CASES)/one_arc.lib --flat $(ABSTRACT_CHECK)/flat_ss_func.lib \
+	  > $(ABSTRACT_CASES)/one_arc.txt; test $$? -eq 1
+	grep "^FAIL input setup to clk: rx_axis_tdata\[0\] differs by -" $(ABSTRACT_CASES)/one_arc.txt
+	python3 scripts/abstract_check.py lef --lef $(ABSTRACT_CASES)/one_pin.lef --def $(BUILD)/$(TOP)/final/$(TOP).def \
+	  > $(ABSTRACT_CASES)/one_pin.txt; test $$? -eq 1
+	grep "^FAIL pin place: 1 pins differ, md_valid (moved 0.192 um)" $(ABSTRACT_CASES)/one_pin.txt
+	python3 scripts/bump_plan.py --def $(BUILD)/$(TOP)/final/$(TOP).def --sources $(ABSTRACT_CASES)/one_point.toml \
+	  --csv $(ABSTRACT_CASES)/one_point.csv --rst $(ABSTRACT_CASES)/one_point.rst > $(ABSTRACT_CASES)/one_point.txt; test $$? -eq 1
+	grep "^bump plan: VDD: 1 points of .* are not on this layout's straps" $(ABSTRACT_CASES)/one_point.txt
 
 .PRECIOUS: $(BUILD)/%.odb $(BUILD)/%.sha
 place-slice: $(SLICE_LAYOUT)/6_place.odb
@@ -380,13 +494,13 @@ ir-compare:
 # The sign-off command on the slice and then the top, since the top's check reads the slice's
 # report, and then our own checks of what it does not measure. Every step runs even after one
 # fails, and the target fails if any did.
-OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare
+OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare abstract-check
 SIGNOFF_JOBS := 6
-signoff: handoff
+signoff: handoff-views
 	@status=0; \
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
+	for check in $(OWN_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
