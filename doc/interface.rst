@@ -52,6 +52,11 @@ ones in the last beat's ``tkeep``. A last beat with ``tkeep`` all zero adds no b
 The first 256 bytes (8 beats) of each accepted packet are stored. Longer packets are
 parsed from those bytes only.
 
+A packet is at most 65,535 bytes (2,048 beats), the largest length that ``LENGTH``
+holds, and far above any frame that the MAC passes. A longer packet still yields exactly
+one record in order and leaves the packets after it unaffected, but its fields are not
+specified.
+
 A packet is dropped, with no record, when it starts while ``CTRL.RX_ENABLE`` is 0
 (counted in ``RX_DROP_DISABLED``) or while no slice has a free slot (counted in
 ``RX_DROP_NOSLOT``). The decision is made at the first beat and holds for the whole

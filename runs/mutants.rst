@@ -9,6 +9,11 @@ value it changes, and all twelve bench runs were repeated on it. Every mutant pa
 The reasons follow, with the lines that hide each one. None of them shows an RTL fault, and
 the RTL and the draw were left as they are.
 
+The ``reset_core`` run has since gained six core resets that reach the lanes in mid-walk,
+and the malformed and short-frame runs two outer headers and one packet that the top's
+coverage had missed. Mutants were run again at both levels on that bench. The draw, the
+figures and the survivors are the same as above.
+
 Slice
 -----
 
@@ -65,9 +70,18 @@ Reasons
     ``ending``, where ``status <= end_status`` always runs (lines 276-279 and 338), and
     ``status`` is read only once the walk is done.
 
-(d) The only effect is one extra ``step_valid`` cycle when a reset falls in mid-walk. The
-    extraction logic clears every field group at the next ``record_init``, and a record is
-    read only after a walk has started.
+(d) With ``reset_n`` kept from line 356, ``step_valid`` follows ``walking && taken`` in
+    reset, so it stays high for one more cycle when the reset reaches a lane in mid-walk.
+    It feeds only the write enables of ``hsb_lane_extract.v`` (lines 72-82). The extra
+    writes land in the field registers of the abandoned record, and every field group is
+    loaded again at the next ``record_init`` (lines 93-226), which is that lane's
+    ``walk_init``. That needs a descriptor, which comes at least ``D + 4`` cycles after a
+    packet's last beat, so ``step_valid`` is low long before. A record reaches ``res_data``
+    only from a lane that has announced it (``hsb_result_mux.v:56-66``), and the announce
+    state and order queue are cleared by the reset. The ``reset_core`` run now resets every
+    lane in mid-walk at least twice. Applied by hand to every lane, the mutant gave that
+    extra cycle in each of the twelve lanes and passed all twelve runs. So did a stronger
+    form that keeps ``step_valid`` at its value through the whole 64-cycle reset.
 
 (e) The mutated constant is the lower bound of a dynamic index, ``candidate >= -1`` for
     ``>= 0``. ``candidate`` is a remainder modulo three (line 66) and never negative, so the
@@ -94,5 +108,3 @@ Reasons
     already ready (``hsb_lane_fetch.v:131-133``).
 
 Sign-off draws each mutant in one instance. The scratch copies mutated every instance.
-Mutant 94's own lane (``u_slice0`` lane 2) is never reset in mid-walk in any bench run,
-which leaves a gap in reach though not in the argument.

@@ -675,6 +675,26 @@ package hsb_packet_pkg;
       add_l4(packet, 0, packet.serial);
       list.push_back(finished(packet));
 
+      // Outer IPv4 header that holds its fixed 20 bytes but not its options, untagged and behind two tags
+      packet = new_packet("outer ipv4 options truncated");
+      packet.ethernet(48'h02_00_5E_00_00_01, 48'h02_00_5E_00_10_00, 16'h0800);
+      packet.ipv4(32'hAC10_0001, 32'hAC10_0002, 8'd17, 15);
+      packet.finish();
+      while (packet.size() > 60) begin
+        void'(packet.data.pop_back());
+      end
+      list.push_back(packet);
+      packet = new_packet("outer ipv4 options truncated, two tags");
+      packet.ethernet(48'h02_00_5E_00_00_01, 48'h02_00_5E_00_10_00, 16'h8100);
+      packet.vlan(16'h0064, 16'h8100);
+      packet.vlan(16'h00C8, 16'h0800);
+      packet.ipv4(32'hAC10_0001, 32'hAC10_0002, 8'd17, 6);
+      packet.finish();
+      while (packet.size() > 44) begin
+        void'(packet.data.pop_back());
+      end
+      list.push_back(packet);
+
       // Outer UDP and routing header cut short, and a routing header that is not SRv6
       packet = new_packet("outer udp truncated");
       packet.ethernet(48'h02_00_5E_00_00_01, 48'h02_00_5E_00_10_00, 16'h0800);
@@ -861,6 +881,21 @@ package hsb_packet_pkg;
       packet.ethernet(48'h02_AA_00_00_00_01, 48'h02_BB_00_00_00_01, 16'h0800);
       packet.ipv4({8'd10, 24'(packet.serial)}, 32'h0A64_0001, 8'd17);
       add_l4(packet, 0, packet.serial);
+      return packet;
+    endfunction
+
+    // VXLAN packet of more than 2048 beats whose beat 2048 starts like another frame, so a beat index that
+    // wrapped to zero would overwrite the headers in the slot and in the outer parser.
+    static function hsb_packet oversize(input string kind, input int tail_bytes);
+      hsb_packet packet;
+      int        wrap;
+      packet = finished(vxlan_walk(kind), 2048 * 32 + tail_bytes);
+      wrap = 2048 * 32;
+      for (int i = 0; i < 12; i++) begin
+        packet.data[wrap + i] = 8'h02;
+      end
+      packet.data[wrap + 12] = 8'h88;
+      packet.data[wrap + 13] = 8'hCC;
       return packet;
     endfunction
 

@@ -26,8 +26,9 @@ module hsb_tb;
   localparam logic [11:0] ADDR_BANK_WAITS       = 12'h130;
   localparam logic [11:0] ADDR_MD_STALLS        = 12'h134;
 
-  localparam logic [31:0] BLOCK_ID        = 32'h4853_4201;
-  localparam logic [31:0] ENGINE_WRITABLE = 32'hFFFF_03FF;
+  localparam logic [31:0] BLOCK_ID              = 32'h4853_4201;
+  localparam logic [31:0] ENGINE_WRITABLE       = 32'hFFFF_03FF;
+  localparam logic [31:0] ENGINE_ALL_EXTENSIONS = 32'h88A8_03F0;
 
   localparam int APB_TIMEOUT        = 60;   // pclk cycles
   localparam int APB_WAITS          = 4;    // at 1 GHz and 100 MHz
@@ -40,6 +41,10 @@ module hsb_tb;
   localparam int BACKLOG_FILLERS    = 68;   // completion entries and the two output registers, with two to spare
   localparam int BACKLOG_ITEMS      = 32;   // list packets held behind them with their long walks, within the slots
   localparam int BACKLOG_WRITERS    = 60;
+  localparam int WALK_BURST         = 48;   // four for each lane
+
+  // clk cycles from md_ready high to rst_n low
+  localparam int WALK_RESET_DELAYS[6] = '{20, 26, 32, 38, 44, 50};
 
   // Packet awaiting its record
   typedef struct {
@@ -321,6 +326,10 @@ module hsb_tb;
   function automatic void register_packet(input hsb_packet packet);
     entry_t entry;
     entry.expected = hsb_model::expected_record(packet.head(), packet.size(), packet.mac_error, settings);
+    if (packet.size() > 65535) begin
+      // LENGTH has no specified value past its 16 bits
+      entry.expected.care &= ~hsb_model::field_mask(LENGTH_LSB, LENGTH_WIDTH);
+    end
     entry.serial = packet.serial;
     entry.may_lose = packet.may_lose || ingress_lossy;
     entry.first_cycle = cycle;
@@ -1214,6 +1223,11 @@ module hsb_tb;
       end
       send_backlog(list, 1);
     end
+
+    // Lengths past the beat index: 2,049 beats, then a frame right behind it
+    send(hsb_factory::oversize("oversize 2049 beats", 20), 2);
+    send(finished(vxlan_walk("behind the oversize packet")), 0);
+    wait_records();
     check_status_counters();
     check_accounting("shortframe");
   endtask
@@ -1504,6 +1518,46 @@ module hsb_tb;
     end
   endtask
 
+  // Long walks queued behind a full completion buffer. When md_ready goes high they are dispatched at the
+  // retire rate, faster than one lane finishes them, so all three lanes of every slice take walks.
+  task automatic queue_walk_burst(input string kind, input int walks, input bit may_lose);
+    ready_percent = 0;
+    for (int i = 0; i < BACKLOG_FILLERS; i++) begin
+      send_shape(plain_shape(), {kind, " filler"}, 0, may_lose);
+    end
+    for (int i = 0; i < walks; i++) begin
+      send(long_walk(kind, 10 - i % 3), 0, may_lose);
+    end
+    wait_sent();
+    repeat (200) @(negedge clk);
+  endtask
+
+  // Core reset that reaches the lanes in mid-walk, then the first packets after it on every lane
+  task automatic reset_in_walks(input int delay);
+    set_register(ADDR_ENGINE, ENGINE_ALL_EXTENSIONS);
+    queue_walk_burst("walk cut by the reset", WALK_BURST, 1'b1);
+    ready_percent = 100;
+    repeat (delay) @(negedge clk);
+    pulse_core_reset();
+
+    // Nothing of the old packets may come out
+    settle_after_reset();
+    check_after_core_reset();
+    for (int address = 'h100; address <= 'h134; address += 4) begin
+      expect_register(12'(address), 32'd0, "counter after a reset in mid-walk");
+    end
+    resume_traffic();
+    repeat (200) @(negedge clk);
+
+    // Every lane walks again, each record against the model
+    set_register(ADDR_ENGINE, ENGINE_ALL_EXTENSIONS);
+    queue_walk_burst("walk after the reset", WALK_BURST, 1'b0);
+    ready_percent = 100;
+    wait_records();
+    check_status_counters();
+    check_accounting("after a reset in mid-walk");
+  endtask
+
   // APB write across a core reset that falls k pclk cycles into it, then accesses during the reset.
   task automatic apb_across_core_reset(input int k);
     logic [31:0] data;
@@ -1589,6 +1643,12 @@ module hsb_tb;
       resume_traffic();
       wait_records();
       check_accounting("after core reset");
+    end
+
+    // Resets in mid-walk. Four to seven lanes are walking when each of these resets reaches the slices, and
+    // together the resets catch each of the twelve lanes in mid-walk at least twice.
+    foreach (WALK_RESET_DELAYS[i]) begin
+      reset_in_walks(WALK_RESET_DELAYS[i]);
     end
 
     // Access across a core reset in each pclk cycle of the transfer, and one in the first cycle after it
