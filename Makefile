@@ -419,7 +419,7 @@ ir-estimate: place-slice place-top
 	cmp $(IR_REPORTS)/hsb_top.bumps.toml signoff/$(TOP).bumps.toml || { echo "signoff/$(TOP).bumps.toml is stale: make bumps"; exit 1; }
 	python3 scripts/ir_estimate.py --level top --def $(TOP_LAYOUT)/2_grid.def --block $(SLICE)=$(SLICE_LAYOUT)/2_grid.def \
 	  --placed $(TOP)=$(TOP_LAYOUT)/6_place.def --placed $(SLICE)=$(SLICE_LAYOUT)/6_place.def \
-	  --sources signoff/$(TOP).bumps.toml --report $(IR_REPORTS)/hsb_top.txt
+	  --slice-estimate $(IR_REPORTS)/hsb_slice.txt --sources signoff/$(TOP).bumps.toml --report $(IR_REPORTS)/hsb_top.txt
 
 # Feed points of the bump sites for sign-off's IR analysis, generated from the top's grid
 bumps: place-top
@@ -484,17 +484,24 @@ early: place-slice synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v
 
 # IR COMPARISON
-# The floorplan estimate of each level against the drop of its last whole sign-off run
-.PHONY: ir-compare
+# The floorplan estimate of each level against the drop of its last whole sign-off run, and a map of
+# each level's worst rail with the routed worst points beside the estimate's
+.PHONY: ir-compare ir-picture
 ir-compare:
 	python3 scripts/ir_compare.py --level slice --estimate $(IR_REPORTS)/hsb_slice.txt --report $(BUILD)/signoff/$(SLICE)/report.json
 	python3 scripts/ir_compare.py --level top --estimate $(IR_REPORTS)/hsb_top.txt --report $(BUILD)/signoff/$(TOP)/report.json
+
+ir-picture:
+	mkdir -p runs/pictures
+	python3 scripts/ir_picture.py --table $(IR_REPORTS)/worst_points.txt \
+	  --level $(SLICE) slice $(BUILD)/signoff/$(SLICE) $(IR_REPORTS)/hsb_slice.txt runs/pictures/$(SLICE)_ir.png \
+	  --level $(TOP) top $(BUILD)/signoff/$(TOP) $(IR_REPORTS)/hsb_top.txt runs/pictures/$(TOP)_ir.png
 
 # SIGN-OFF
 # The sign-off command on the slice and then the top, since the top's check reads the slice's
 # report, and then our own checks of what it does not measure. Every step runs even after one
 # fails, and the target fails if any did.
-OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare abstract-check
+OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare ir-picture abstract-check
 SIGNOFF_JOBS := 6
 signoff: handoff-views
 	@status=0; \

@@ -48,11 +48,14 @@ TREE_FJ = 1.0            # clock wire and tree buffers, per flop and cycle
 TOGGLE_FJ = 1.7          # one output transition: internal energy and the load switched
 ACTIVITY = 0.2           # output transitions per cell and cycle at peak traffic
 LEAKAGE_NW = 70.0        # mean cell at SS and 100 C with a quarter of the cells SLVT
-# Cells grow after placement by the clock tree and hold repair: the slice went
-# from 28,740 placed cells to 32,564 routed. From the floorplan netlist the top
-# grew from 18,023 to 31,015 at placement (long-wire buffers), so a count taken
-# there is doubled.
+# Cells grow after placement by the clock tree and hold repair, and flops do
+# not. The slice went from 28,448 placed cells to 32,253 routed, which is the
+# power of its placed cells and flops times 1.05. The top, whose long wires take
+# most of the hold buffers, went from 27,902 to 40,725, or 1.18 times. From the
+# floorplan netlist the top grew from 18,023 to 31,015 at placement (long-wire
+# buffers), so a count taken there is doubled.
 GROWTH_PLACED = 1.15
+GROWTH_PLACED_TOP = 1.2
 GROWTH_FLOORPLAN = 2.0
 CELL_UM2 = 0.175         # mean cell area where the DEF has no cells to measure (the placed slice's)
 HOT_SPOT = 1.5           # tile power density against the block's mean per cell area
@@ -66,6 +69,16 @@ LIMIT_SLICE = 0.5
 LIMIT_TOP = 1.9
 LIMIT_TOTAL = 3.0
 PEAK_SCALE = 1.25
+
+# REGIONS
+# The top's logic is capped per row region (west end, spine, east end) at the
+# region's share of the placed cells' power, grown as the whole block, times a
+# margin. Activity is far from even: on the slice's workload run, a third of
+# the slice drew up to 1.72 times its share of the placed cells' power, and a
+# twelfth up to 2.07 times. The top's regions grew within 3% of the block's rate
+# after placement.
+REGION_MARGIN = 2.0
+REGION_NAMES = ("west", "spine", "east")
 
 # BUMPS
 BUMP_PITCH = 50.0
@@ -382,7 +395,23 @@ def conductance(net):
 
 # CURRENT BOUNDS
 
-def block_power(design, library, blocks, cells_override, placed):
+def standard_cells(counted, library, blocks):
+    # (component, master, is flop) of every cell that draws current
+    for comp in counted.components.values():
+        master = library.macros.get(comp.master)
+        if comp.master in blocks or (master is not None and (master.kind or "").startswith("BLOCK")):
+            continue
+        if comp.master.startswith(PHYSICAL_ONLY):
+            continue
+        yield comp, master, comp.master.startswith(("DFF", "SDF", "DHL", "DLL"))
+
+
+def logic_power(cells, flops):
+    dynamic_fj = flops * (FLOP_CLOCK_FJ + TREE_FJ) + cells * ACTIVITY * TOGGLE_FJ
+    return dynamic_fj * CLOCK_GHZ * 1e-3 + cells * LEAKAGE_NW * 1e-6
+
+
+def block_power(design, library, blocks, cells_override, placed, growth_placed=GROWTH_PLACED):
     # Counts and the mean cell area come from the placed DEF where there is one,
     # else from the floorplan's netlist.
     counted = placed or design
@@ -398,22 +427,16 @@ def block_power(design, library, blocks, cells_override, placed):
         if comp.master not in SRAM_MW:
             fail(f"no power figure for macro {comp.master}")
         sram.append((comp.name, comp.master, SRAM_MW[comp.master] + SRAM_VIEW_MW))
-    for comp in counted.components.values():
-        master = library.macros.get(comp.master)
-        if comp.master in blocks or (master is not None and (master.kind or "").startswith("BLOCK")):
-            continue
-        if comp.master.startswith(PHYSICAL_ONLY):
-            continue
+    for comp, master, flop in standard_cells(counted, library, blocks):
         cells += 1
         if master is not None:
             area += master.width * master.height
             sized += 1
-        if comp.master.startswith(("DFF", "SDF", "DHL", "DLL")):
-            flops += 1
+        flops += flop
     if sized < 0.99 * cells:
         fail(f"{counted.path}: {cells - sized} of {cells} cells have no LEF")
     cell_um2 = area / sized if sized else CELL_UM2
-    growth = GROWTH_PLACED if placed else GROWTH_FLOORPLAN
+    growth = growth_placed if placed else GROWTH_FLOORPLAN
     if cells_override:
         flops = round(flops * cells_override / cells) if cells else round(0.3 * cells_override)
         cells = cells_override
@@ -422,10 +445,69 @@ def block_power(design, library, blocks, cells_override, placed):
     counts = (cells, flops)
     cells = cells * growth
     flops = flops * growth
-    dynamic_fj = flops * (FLOP_CLOCK_FJ + TREE_FJ) + cells * ACTIVITY * TOGGLE_FJ
-    logic_mw = dynamic_fj * CLOCK_GHZ * 1e-3 + cells * LEAKAGE_NW * 1e-6
-    return {"cells": cells, "flops": flops, "logic_mw": logic_mw, "sram": sram, "cell_um2": cell_um2,
-            "counts": counts, "growth": growth, "source": os.path.basename(counted.path)}
+    return {"cells": cells, "flops": flops, "logic_mw": logic_power(cells, flops), "sram": sram,
+            "cell_um2": cell_um2, "counts": counts, "growth": growth, "source": os.path.basename(counted.path)}
+
+
+def row_regions(design, rows):
+    # Bands of the die across which the rows reach the same heights. The spine's
+    # rows are the lowest, the ends' rows reach above and below them, and rows
+    # cut short by a macro leave narrow bands that join their neighbours.
+    edges = sorted({round(r[0], 4) for r in rows} | {round(r[2], 4) for r in rows})
+    bands = []
+    for low, high in zip(edges, edges[1:]):
+        middle = (low + high) / 2
+        over = [r for r in rows if r[0] <= middle <= r[2]]
+        if over:
+            bands.append([low, high, (min(r[1] for r in over), max(r[3] for r in over))])
+    if not bands:
+        fail(f"{design.path} has no rows")
+    spine = min((b[2] for b in bands), key=lambda span: span[1] - span[0])
+    merged = []
+    for low, high, span in bands:
+        end = span[0] < spine[0] - 1e-3 or span[1] > spine[1] + 1e-3
+        if merged and merged[-1][3] == end:
+            merged[-1][1] = high
+            merged[-1][2] = (min(merged[-1][2][0], span[0]), max(merged[-1][2][1], span[1]))
+        else:
+            merged.append([low, high, span, end])
+    if [b[3] for b in merged] != [True, False, True]:
+        fail(f"{design.path}: the rows form " + ", ".join(
+            f"{'an end' if b[3] else 'a spine'} from x {b[0]:.2f} to {b[1]:.2f}" for b in merged)
+            + ", not a west end, a spine and an east end")
+    # The outer bands reach the die edges, and neighbours meet halfway across a gap
+    die = design.die
+    regions = []
+    for k, (name, band) in enumerate(zip(REGION_NAMES, merged)):
+        x1 = die[0] if k == 0 else (merged[k - 1][1] + band[0]) / 2
+        x2 = die[2] if k == len(merged) - 1 else (band[1] + merged[k + 1][0]) / 2
+        regions.append((name, (x1, die[1], x2, die[3]), band[2]))
+    return regions
+
+
+def region_power(design, placed, library, blocks, regions, power):
+    # Each region's share of the level's logic power, from where its placed cells stand
+    if placed is None:
+        fail(f"{design.name}: its row regions need the placed DEF (--placed {design.name}=DEF)")
+    counts = {name: [0, 0] for name, _, _ in regions}
+    for comp, master, flop in standard_cells(placed, library, blocks):
+        if comp.x is None:
+            fail(f"{placed.path}: cell {comp.name} is not placed")
+        width = physdb.orient_size(comp.orient, master.width, master.height)[0] if master else 0.0
+        middle = comp.x + width / 2
+        for name, box, _ in regions:
+            if box[0] <= middle < box[2] or (name == regions[-1][0] and middle >= box[0]):
+                counts[name][0] += 1
+                counts[name][1] += flop
+                break
+    total = logic_power(*power["counts"])
+    shares = []
+    for name, box, span in regions:
+        cells, flops = counts[name]
+        if cells == 0:
+            fail(f"{placed.path}: the {name} region (x {box[0]:.2f} to {box[2]:.2f}) holds no placed cell")
+        shares.append((name, box, span, cells, flops, logic_power(cells, flops) / total))
+    return shares
 
 
 def overlap(a, b):
@@ -442,11 +524,13 @@ class Sources:
         self.group = []          # group path, leaf group first
         self.groups = {}         # name -> index
         self.caps = []
+        self.expected = []       # what the group draws with its caps spread evenly
         self.parent = []
 
-    def add_group(self, name, cap, parent):
+    def add_group(self, name, cap, parent, expected=None):
         self.groups[name] = len(self.caps)
         self.caps.append(cap)
+        self.expected.append(cap if expected is None else expected)
         self.parent.append(self.groups[parent] if parent is not None else -1)
 
     def path(self, name):
@@ -474,7 +558,8 @@ def row_boxes(design, library, place):
     return boxes
 
 
-def add_block_sources(sources, net, compact, owner, region, macros, rows, power, tile, volts, scale, die_group):
+def add_block_sources(sources, net, compact, owner, region, macros, rows, power, tile, volts, scale, die_group,
+                      areas=None):
     logic_a = power["logic_mw"] * 1e-3 / volts * scale
     macro_a = {name: mw * 1e-3 / volts * scale for name, _, mw in power["sram"]}
     block = owner
@@ -483,13 +568,31 @@ def add_block_sources(sources, net, compact, owner, region, macros, rows, power,
     for name in macro_a:
         sources.add_group(block + "/" + name, macro_a[name], block)
 
-    density = HOT_SPOT * MAX_PACKING * logic_a / (power["cells"] * power["cell_um2"])
-    last_x = max(int(math.ceil((region[2] - region[0]) / tile)) - 1, 0)
-    last_y = max(int(math.ceil((region[3] - region[1]) / tile)) - 1, 0)
+    # row regions of the logic, each with its own cap inside the logic's
+    if areas is None:
+        areas = [(None, region, None, 0, 0, 1.0)]
+    logic_groups = []
+    for name, box, _, _, _, share in areas:
+        if name is None:
+            logic_groups.append(block + "/logic")
+            continue
+        logic_groups.append(block + "/logic/" + name)
+        sources.add_group(logic_groups[-1], min(logic_a, REGION_MARGIN * share * logic_a), block + "/logic",
+                          share * logic_a)
 
-    def tile_of(n):
-        tx = int((net.x[n] - region[0]) // tile)
-        ty = int((net.y[n] - region[1]) // tile)
+    density = HOT_SPOT * MAX_PACKING * logic_a / (power["cells"] * power["cell_um2"])
+
+    def area_of(n):
+        for k, (_, box, _, _, _, _) in enumerate(areas):
+            if net.x[n] < box[2]:
+                return k
+        return len(areas) - 1
+
+    def tile_of(n, box):
+        last_x = max(int(math.ceil((box[2] - box[0]) / tile)) - 1, 0)
+        last_y = max(int(math.ceil((box[3] - box[1]) / tile)) - 1, 0)
+        tx = int((net.x[n] - box[0]) // tile)
+        ty = int((net.y[n] - box[1]) // tile)
         return min(max(tx, 0), last_x), min(max(ty, 0), last_y)
 
     rails = {}
@@ -499,10 +602,11 @@ def add_block_sources(sources, net, compact, owner, region, macros, rows, power,
             continue
         tag = net.tag[n]
         if tag == "rail" and net.layer[n] == net.cell_layer:
-            rails.setdefault(tile_of(n), []).append((compact[n], net.length[n]))
+            k = area_of(n)
+            rails.setdefault((k,) + tile_of(n, areas[k][1]), []).append((compact[n], net.length[n]))
         elif tag.startswith("macro:"):
             name = tag.split(":")[1].split("/")[-1]
-            pins.setdefault((name,) + tile_of(n), []).append((compact[n], net.length[n]))
+            pins.setdefault((name,) + tile_of(n, region), []).append((compact[n], net.length[n]))
 
     def add(members, bound, group):
         # macro pin strips that the grid misses are fed inside the macro, so they carry no load here
@@ -520,12 +624,17 @@ def add_block_sources(sources, net, compact, owner, region, macros, rows, power,
 
     if not rails:
         fail(f"{owner}: no rails of {net.name} on {net.cell_layer}")
-    for (tx, ty), members in sorted(rails.items()):
-        box = (region[0] + tx * tile, region[1] + ty * tile, region[0] + (tx + 1) * tile, region[1] + (ty + 1) * tile)
+    for (k, tx, ty), members in sorted(rails.items()):
+        box = areas[k][1]
+        box = (box[0] + tx * tile, box[1] + ty * tile, min(box[0] + (tx + 1) * tile, box[2]),
+               box[1] + (ty + 1) * tile)
         # the rows in the tile are where cells can go
         area = sum(overlap(box, r) for r in rows)
         if area > 0:
-            add(members, density * area, block + "/logic")
+            add(members, density * area, logic_groups[k])
+    for k, (name, box, _, _, _, _) in enumerate(areas):
+        if name is not None and not any(key[0] == k for key in rails):
+            fail(f"{owner}: the {name} region has no rails of {net.name}")
     totals = {}
     for (name, _, _), members in pins.items():
         totals[name] = totals.get(name, 0.0) + sum(m[1] for m in members)
@@ -573,6 +682,19 @@ def worst_case(responses, sources):
     return drops
 
 
+def vertex(response, sources):
+    # The greedy fill of worst_case for one node, as currents per source
+    remaining = np.array(sources.caps, dtype=np.float64)
+    amounts = np.zeros(len(sources.bound))
+    for j in np.argsort(-response):
+        path = sources.group[j]
+        amount = min(sources.bound[j], remaining[path].min())
+        if amount > 0:
+            amounts[j] = amount
+            remaining[path] -= amount
+    return amounts
+
+
 def uniform_drop(responses, sources):
     # Every cap drawn evenly over its sources, for comparison with the bound
     bound = np.array(sources.bound)
@@ -582,7 +704,7 @@ def uniform_drop(responses, sources):
         leaves.setdefault(path[0], []).append(j)
     for group, members in leaves.items():
         total = bound[members].sum()
-        share[members] = sources.caps[group] * bound[members] / total if total > 0 else 0.0
+        share[members] = sources.expected[group] * bound[members] / total if total > 0 else 0.0
     return responses.astype(np.float64) @ share
 
 
@@ -603,6 +725,89 @@ def lp_check(responses, sources, drops, count):
             fail(f"LP check did not solve: {result.message}")
         worst = max(worst, abs(-result.fun - drops[k]) / max(drops[k], 1e-12))
     return worst
+
+
+# WORST PATH
+
+def trace_lines(matrix, where, position, factor, sources, response, start, free, netw, original_of, bound, scale):
+    # Solve the grid under the worst-case currents of one node, then walk from
+    # the node to a feed, each step to the neighbour that sends it the most
+    # current, and give the drop of each stretch and each layer on the way.
+    amounts = vertex(response.astype(np.float64), sources) * scale
+    bound = bound * scale
+    rhs = np.zeros(len(where))
+    for j in np.nonzero(amounts)[0]:
+        rhs[position[sources.nodes[j]]] += amounts[j] * sources.weights[j]
+    drop = np.zeros(matrix.shape[0])
+    drop[where] = factor.solve(rhs)
+
+    steps = []
+    node = int(start)
+    while free[node]:
+        column = slice(matrix.indptr[node], matrix.indptr[node + 1])
+        others = matrix.indices[column]
+        inflow = -matrix.data[column] * (drop[node] - drop[others])
+        inflow[others == node] = 0.0
+        best = int(np.argmax(inflow))
+        if inflow[best] <= 0.0:
+            break
+        steps.append((int(others[best]), node, drop[node] - drop[others[best]], inflow[best]))
+        node = int(others[best])
+    steps.reverse()
+
+    def where_is(c):
+        k = original_of[c]
+        return netw.layer[k], netw.x[k], netw.y[k], netw.owner[k]
+
+    def kind(a, b):
+        la, lb = where_is(a)[0], where_is(b)[0]
+        if la == lb:
+            return la
+        low, high = sorted((la, lb), key=LAYER_ORDER.index)
+        if LAYER_ORDER.index(high) - LAYER_ORDER.index(low) == 1:
+            return "V" + low[1:]
+        return f"{low}-{high}"
+
+    stretches = []
+    for up, down, volts, amps in steps:
+        label = kind(up, down)
+        owner = where_is(down)[3]
+        if stretches and stretches[-1][0] == label and stretches[-1][1] == owner:
+            stretch = stretches[-1]
+            stretch[3] = down
+            stretch[4] += volts
+            stretch[6] = amps
+        else:
+            stretches.append([label, owner, up, down, volts, amps, amps])
+    out = [f"    path: {drop[start] * 1e3:.2f} mV solved against the bound's {bound * 1e3:.2f} mV, "
+           f"from the feed at {where_is(node)[0]} ({where_is(node)[1]:.2f}, {where_is(node)[2]:.2f})"]
+    for label, owner, up, down, volts, first_amps, last_amps in stretches:
+        _, x1, y1, _ = where_is(up)
+        _, x2, y2, _ = where_is(down)
+        length = abs(x2 - x1) + abs(y2 - y1)
+        span = f"at ({x1:.2f}, {y1:.2f})" if length < 1e-3 else f"({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f}), {length:.1f} um"
+        out.append(f"      {label:6s} {owner:9s} {volts * 1e3:6.3f} mV  {first_amps * 1e3:7.3f} to {last_amps * 1e3:7.3f} mA  "
+                   f"{span}")
+    totals = {}
+    for label, _, _, _, volts, _, _ in stretches:
+        totals[label] = totals.get(label, 0.0) + volts
+    share = ", ".join(f"{label} {volts * 1e3:.2f} mV ({100 * volts / max(drop[start], 1e-12):.0f}%)"
+                      for label, volts in sorted(totals.items(), key=lambda item: -item[1]))
+    out.append(f"    by layer: {share}")
+
+    # where the worst-case current is drawn
+    _, x0, y0, _ = where_is(start)
+    near = {10.0: 0.0, 25.0: 0.0, 50.0: 0.0}
+    for j in np.nonzero(amounts)[0]:
+        xs = np.array([netw.x[original_of[c]] for c in sources.nodes[j]])
+        ys = np.array([netw.y[original_of[c]] for c in sources.nodes[j]])
+        distance = math.hypot(float(xs @ sources.weights[j]) - x0, float(ys @ sources.weights[j]) - y0)
+        for radius in near:
+            if distance <= radius:
+                near[radius] += amounts[j]
+    out.append(f"    currents: {amounts.sum() * 1e3:.1f} mA in all, " + ", ".join(
+        f"{amps * 1e3:.1f} mA within {radius:g} um" for radius, amps in near.items()))
+    return out
 
 
 # FEEDS
@@ -651,6 +856,22 @@ def toml_points(path, net):
     if not sources:
         fail(f"{path} has no [power] sources for {net}")
     return [(layer, float(x), float(y)) for layer, x, y in sources]
+
+
+def read_slice_estimate(path, nets):
+    found = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) > 3 and words[0] in nets and words[1] == "slice" and words[3] == "mV":
+                    found[words[0]] = float(words[2]) * 1e-3
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the slice's estimate {path}: {error}")
+    missing = [net for net in nets if net not in found]
+    if missing:
+        fail(f"{path} has no slice line for {', '.join(missing)}")
+    return found
 
 
 def pin_feeds(design, net, netw, compact):
@@ -734,7 +955,8 @@ def solve(args):
         placed[name] = physdb.Design(path, want=("COMPONENTS",))
         if placed[name].name != name:
             fail(f"{path} holds {placed[name].name}, not {name}")
-    power = {OWN: block_power(design, library, blocks, cells_for.get(design.name), placed.get(design.name))}
+    power = {OWN: block_power(design, library, blocks, cells_for.get(design.name), placed.get(design.name),
+                              GROWTH_PLACED_TOP if args.level == "top" else GROWTH_PLACED)}
     block_designs = {}
     for comp in design.components.values():
         if comp.master in blocks:
@@ -745,6 +967,11 @@ def solve(args):
         power[master] = block_power(sub, library, {}, cells_for.get(sub.name), placed.get(sub.name))
         if not any(c.master == master for c in design.components.values()):
             fail(f"{design.path} has no instance of {master}")
+    areas = None
+    if args.level == "top":
+        bands = row_regions(design, row_boxes(design, library, lambda x, y: (x, y)))
+        areas = region_power(design, placed.get(OWN), library, blocks, bands, power[OWN])
+    slice_estimate = read_slice_estimate(args.slice_estimate, args.nets) if args.slice_estimate else None
 
     for net in args.nets:
         geometry = Geometry()
@@ -820,7 +1047,7 @@ def solve(args):
             p = power[OWN] if owner == OWN else power[block_designs[owner][0].master]
             tile = args.tile if owner == OWN else args.block_tile
             add_block_sources(sources, netw, compact, owner, regions[owner], macros[owner], rows[owner], p, tile,
-                              volts, scale, "die")
+                              volts, scale, "die", areas if owner == OWN else None)
 
         live = free & reached
         where = np.nonzero(live)[0]
@@ -833,7 +1060,7 @@ def solve(args):
         original_of = np.zeros(n, dtype=np.int64)
         original_of[compact] = np.arange(len(compact))
         cell_nodes = set()
-        block_pin_nodes = set()
+        block_pin_nodes = {}
         for k in range(len(netw.layer)):
             c = compact[k]
             if not live[c]:
@@ -859,10 +1086,10 @@ def solve(args):
                         continue
                     if any(r[0] - 1e-4 <= netw.x[k] <= r[2] + 1e-4 and r[1] - 1e-4 <= netw.y[k] <= r[3] + 1e-4
                            for r in rects):
-                        block_pin_nodes.add(compact[k])
-                if not block_pin_nodes:
+                        block_pin_nodes[compact[k]] = name
+                if name not in block_pin_nodes.values():
                     fail(f"{name}: no grid node on its {net} pins")
-        observed = np.array(sorted(cell_nodes | block_pin_nodes), dtype=np.int64)
+        observed = np.array(sorted(cell_nodes | set(block_pin_nodes)), dtype=np.int64)
         obs_pos = position[observed]
 
         m = len(sources.nodes)
@@ -889,25 +1116,86 @@ def solve(args):
                 kind = "pin of " + netw.tag[k].split(":")[1]
             return f"{owner}, {kind} at ({netw.x[k]:.1f}, {netw.y[k]:.1f})"
 
-        is_block_pin = np.isin(observed, np.array(sorted(block_pin_nodes), dtype=np.int64))
-        owner_top = np.array([netw.owner[original_of[c]] == OWN for c in observed])
-        if args.level == "slice":
-            checks = [("slice", "M6 pins to cells, at peak", np.ones(len(observed), bool), 1.0, LIMIT_SLICE)]
-        else:
-            checks = [("top", "bumps to block pins and top cells, at peak", is_block_pin | owner_top,
-                       1.0 / PEAK_SCALE, LIMIT_TOP),
-                      ("total", f"bumps to every cell, at {PEAK_SCALE} x peak", ~is_block_pin, 1.0, LIMIT_TOTAL)]
-        for name, what, mask, factor_scale, limit in checks:
+        pin_of = np.array([block_pin_nodes.get(c, "") for c in observed])
+        is_block_pin = pin_of != ""
+        owner_of = np.array([netw.owner[original_of[c]] for c in observed])
+        owner_top = owner_of == OWN
+
+        def worst(mask, what):
             if not mask.any():
-                fail(f"{net}: nothing observed for the {name} check")
-            index = np.nonzero(mask)[0][np.argmax(drops[mask])]
-            drop = drops[index] * factor_scale
+                fail(f"{net}: nothing observed for the {what}")
+            return np.nonzero(mask)[0][np.argmax(drops[mask])]
+
+        # Each line: name, figure (V), limit, what it covers, worst index, notes
+        checks = []
+        if args.level == "slice":
+            mask = np.ones(len(observed), bool)
+            index = worst(mask, "slice")
+            checks.append(("slice", drops[index], LIMIT_SLICE, "M6 pins to cells, at peak", index,
+                           [f"{uniform[mask].max() * 1e3:.2f} mV with even currents"]))
+        else:
+            mask = is_block_pin
+            index = worst(mask, "slices' pins")
+            checks.append(("top-pins", drops[index] / PEAK_SCALE, LIMIT_TOP,
+                           "top grid, bumps to the slices' M6 pins, at peak", index,
+                           [f"{uniform[mask].max() / PEAK_SCALE * 1e3:.2f} mV with even currents"]))
+            mask = owner_top & ~is_block_pin
+            index = worst(mask, "top's cells")
+            top_cells = drops[index]
+            checks.append(("top-cells", top_cells / PEAK_SCALE, LIMIT_TOP,
+                           "top grid, bumps to the top's cells, at peak", index,
+                           [f"{uniform[mask].max() / PEAK_SCALE * 1e3:.2f} mV with even currents"]))
+
+            # A slice cell sees the top grid's drop at its own slice's pins plus the
+            # slice's. Both the flat solution and that sum with the slice's own
+            # estimate are worked out, and the larger counts.
+            mask = ~owner_top & ~is_block_pin
+            index = worst(mask, "slices' cells")
+            figure = drops[index]
+            notes = [f"flat {drops[index] * 1e3:.2f} mV"]
+            if args.slice_estimate:
+                own = slice_estimate[net] * PEAK_SCALE
+                best = None
+                for name in sorted(block_designs):
+                    at_pins = drops[pin_of == name].max()
+                    if best is None or at_pins > best[1]:
+                        best = (name, at_pins)
+                notes.append(f"{best[0]}'s pins {best[1] * 1e3:.2f} mV plus the slice's own estimate "
+                             f"{own * 1e3:.2f} mV, {(best[1] + own) * 1e3:.2f} mV")
+                figure = max(figure, best[1] + own)
+            notes.append(f"{uniform[mask].max() * 1e3:.2f} mV flat with even currents")
+            checks.append(("slice-cells", figure, LIMIT_TOTAL,
+                           f"top grid and slice, bumps to the slices' cells, at {PEAK_SCALE:g} x peak", index, notes))
+            slice_cells = figure
+            index = checks[1][4] if top_cells >= slice_cells else index
+            checks.append(("total", max(top_cells, slice_cells), LIMIT_TOTAL,
+                           f"worst of every cell, at {PEAK_SCALE:g} x peak", index,
+                           ["the top's cells" if top_cells >= slice_cells else "the slices' cells"]))
+
+        for name, drop, limit, what, index, notes in checks:
             pct = 100.0 * drop / volts
             verdict = "PASS" if pct <= limit else "FAIL"
             results.append(verdict)
-            even = uniform[mask].max() * factor_scale
-            lines.append(f"{net:4s} {name:6s} {drop * 1e3:7.2f} mV {pct:6.3f}% limit {limit:.1f}%  {verdict}  "
-                         f"({what}; worst at {describe(index)}; {even * 1e3:.2f} mV with even currents)")
+            lines.append(f"{net:4s} {name:11s} {drop * 1e3:7.2f} mV {pct:6.3f}% limit {limit:.1f}%  {verdict}  "
+                         f"({what}; worst at {describe(index)}; " + "; ".join(notes) + ")")
+            if args.trace and name != "total":
+                scale_back = 1.0 if limit == LIMIT_TOTAL or args.level == "slice" else 1.0 / PEAK_SCALE
+                lines += trace_lines(matrix, where, position, factor, sources, responses[index], observed[index],
+                                     free, netw, original_of, drops[index], scale_back)
+        for point in args.trace_at or []:
+            try:
+                x, y = (float(v) for v in point.split(","))
+            except ValueError:
+                fail(f"--trace-at wants X,Y in um, got '{point}'")
+            cells = np.nonzero(~is_block_pin)[0]
+            xs = np.array([netw.x[original_of[c]] for c in observed[cells]])
+            ys = np.array([netw.y[original_of[c]] for c in observed[cells]])
+            index = cells[np.argmin(np.hypot(xs - x, ys - y))]
+            scale_back = 1.0 if args.level == "slice" else 1.0 / PEAK_SCALE
+            lines.append(f"{net:4s} at ({x:g}, {y:g}): {drops[index] * scale_back * 1e3:.2f} mV "
+                         f"{100 * drops[index] * scale_back / volts:.3f}% at peak, at {describe(index)}")
+            lines += trace_lines(matrix, where, position, factor, sources, responses[index], observed[index],
+                                 free, netw, original_of, drops[index], scale_back)
         info = (f"{net}: {len(netw.layer)} nodes ({n} after joins, {len(where)} solved, "
                 f"{len(strays)} macro pin nodes off the grid), "
                 f"{len(sources.nodes)} current sources, {len(observed)} observed, feeds: {feed_origin} "
@@ -928,6 +1216,13 @@ def solve(args):
               f"{TOGGLE_FJ:g} fJ a gate output transition at {ACTIVITY:g} transitions a cycle, {LEAKAGE_NW:g} nW "
               f"leakage a cell, at {CLOCK_GHZ:g} GHz",
               f"SRAM power: the specified figure plus {SRAM_VIEW_MW:.2f} mW of clock and leakage from its view",
+              *([] if areas is None else [
+                  f"Row regions of {OWN}, each capped at {REGION_MARGIN:g} x its share of the logic: " + ", ".join(
+                      f"{name} x {box[0]:.2f} to {box[2]:.2f} (rows y {span[0]:.2f} to {span[1]:.2f}, {cells} cells, "
+                      f"{flops} flops, {100 * share:.1f}%)" for name, box, span, cells, flops, share in areas)]),
+              *([] if slice_estimate is None else [
+                  f"Slice's own estimate ({args.slice_estimate}): " + ", ".join(
+                      f"{net} {mv * 1e3:.2f} mV" for net, mv in slice_estimate.items())]),
               "Cells counted: " + ", ".join(
                   f"{name} {p['counts'][0]} cells and {p['counts'][1]} flops in {p['source']}, times {p['growth']:g} "
                   f"for growth, mean cell area {p['cell_um2']:.3f} um2" for name, p in power.items()),
@@ -959,6 +1254,11 @@ def main():
     parser.add_argument("--block-tile", type=float, default=8.0)
     parser.add_argument("--rail-step", type=float, default=1.0)
     parser.add_argument("--lp-check", type=int, default=0, help="verify the greedy bound by LP on N nodes")
+    parser.add_argument("--slice-estimate", help="the slice's own report, added to the top grid at its pins")
+    parser.add_argument("--trace", action="store_true",
+                        help="give the drop of each stretch and layer on the path to each worst point")
+    parser.add_argument("--trace-at", action="append", metavar="X,Y",
+                        help="the same for the cell nearest this point (um)")
     parser.add_argument("--report", help="write the report here too")
     args = parser.parse_args()
     try:

@@ -61,6 +61,26 @@ expect ir_open_strap fail "rail nodes are not connected to a feed" -- \
 expect ir_cut_short fail "no END DESIGN" -- \
   python3 scripts/ir_estimate.py "${ir_words[@]}" --def $ir/cut_short.def
 
+# A small top with one block: the four shares, the regions from its rows and the worst path pass,
+# and rows with no ends, no placed DEF or a region with no cells fail.
+top_words=(--level top --nets VDD --block grid_case=$ir/good_grid.def --cells grid_case=20 --tile 4 --block-tile 4
+  --sources $ir/top_case.bumps.toml --slice-estimate $ir/slice_estimate.txt)
+expect ir_top_good pass "VDD  top-pins" "VDD  top-cells" "VDD  slice-cells" "VDD  total" \
+  "Row regions of top_case" "spine x 11.99 to 28.00" "by layer:" "LP check on 5 nodes within 0.0000%" \
+  "IR ESTIMATE PASS" -- \
+  python3 scripts/ir_estimate.py "${top_words[@]}" --def $ir/top_case.def --placed top_case=$ir/top_placed.def \
+  --trace --lp-check 5
+expect ir_top_no_ends fail "not a west end, a spine and an east end" "IR ESTIMATE FAIL" -- \
+  python3 scripts/ir_estimate.py "${top_words[@]}" --def $ir/top_no_ends.def --placed top_case=$ir/top_placed.def
+expect ir_top_no_placed fail "its row regions need the placed DEF" -- \
+  python3 scripts/ir_estimate.py "${top_words[@]}" --def $ir/top_case.def --cells top_case=100
+expect ir_top_empty_west fail "the west region (x 0.00 to 11.99) holds no placed cell" -- \
+  python3 scripts/ir_estimate.py "${top_words[@]}" --def $ir/top_case.def --placed top_case=$ir/top_placed_no_west.def
+expect ir_picture_good pass "grid_case  VDD" "cell308 M1 (7.0, 3.8)" -- \
+  python3 scripts/ir_picture.py --level grid_case slice $ir/routed_run $ir/slice_estimate.txt "$out/ir_picture.png"
+expect ir_picture_bad_line fail "IR PICTURE FAIL" "VSS.voltage.csv line 101: cannot read" -- \
+  python3 scripts/ir_picture.py --level grid_case slice $ir/bad_run $ir/slice_estimate.txt "$out/ir_picture_bad.png"
+
 # TARGETS
 targets=tests/cases/check_targets
 expect targets_slice_bad fail \
@@ -135,8 +155,12 @@ expect ir_compare_below fail "IR COMPARE FAIL: slice estimate 2.08 mV 0.330%, ro
   python3 scripts/ir_compare.py --level slice --estimate $compare/slice_estimate.txt --report $compare/routed_high.json
 expect ir_compare_no_figure fail "IR COMPARE FAIL: cannot read the routed drop" -- \
   python3 scripts/ir_compare.py --level slice --estimate $compare/slice_estimate.txt --report $compare/routed_missing.json
-expect ir_compare_no_rail fail "has no 'top' line for both rails" -- \
+expect ir_compare_no_rail fail "has no 'top-pins' line for both rails" -- \
   python3 scripts/ir_compare.py --level top --estimate $compare/slice_estimate.txt --report $compare/routed_low.json
+expect ir_compare_top_above pass "top VSS top-pins estimate" "IR COMPARE PASS: top estimate" -- \
+  python3 scripts/ir_compare.py --level top --estimate $compare/top_estimate.txt --report $compare/routed_top.json
+expect ir_compare_top_below fail "IR COMPARE FAIL: top estimate" -- \
+  python3 scripts/ir_compare.py --level top --estimate $compare/top_estimate.txt --report $compare/routed_top_high.json
 
 # FOUR-STATE SIMULATION
 # Runs only when make gives the simulator command, with @FILES@ for the file list.
