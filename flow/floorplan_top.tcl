@@ -100,9 +100,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 # east ends, up to 2 um from the slices. The channel and the margins over
 # and under the slices stay free for wires, and cells there would sit far
 # from all they serve.
-# The ends' rows stop 60 um from the spine. The die corners lie 74 um from
+# The ends' rows stop 60 um from the spine. The die corners lie 70 um from
 # the nearest bump of one rail, and the floorplan IR estimate found its
-# worst drop there. Within 60 um of the spine no row is farther than 54 um
+# worst drop there. Within 60 um of the spine no row is farther than 53 um
 # from a bump of either rail, as in the spine itself.
 set row_gap 2.0
 set end_reach 60.0

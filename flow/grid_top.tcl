@@ -60,20 +60,33 @@ lassign [mesh_start $first_row $core_ly] m8_offset m8_first
 lassign [mesh_start $first_column $core_lx] m9_offset m9_first
 
 # SPINE PLACES
-# The first M6 pair sits just inside the spine's south edge, so that the rows
-# along both its edges have a pair within a micron or so.
+# The M6 pairs stand just inside both edges of the spine, so that the rows
+# along each edge have a pair within about a micron. The slices' grid keeps a
+# halo of 0.5 um in which no core strap is drawn, so the edge pairs keep
+# 1 um from the slices, and the pitch is fitted between them. With a pair
+# 0.5 um inside the south edge and the pitch fixed at 5.76 um, the halo cut
+# both edge pairs, and the rows at the spine's edges drew their current
+# 5 um along M5, a third of the top's estimated drop there.
 set slice_insts {}
 set spine_low 0
+set spine_high 1e9
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "hsb_slice"} {
     lappend slice_insts $inst
     if {[$inst getOrient] eq "MX"} {
       set spine_low [expr {max($spine_low, [[$inst getBBox] yMax] / double($dbu))}]
+    } else {
+      set spine_high [expr {min($spine_high, [[$inst getBBox] yMin] / double($dbu))}]
     }
   }
 }
-set m6_pitch 5.76
-set m6_offset [expr {fmod($spine_low + 0.5 - $core_ly, $m6_pitch)}]
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_edge 1.0
+set m6_span [expr {$spine_high - $spine_low - 2 * $m6_edge - 2 * $m6_width - $m6_spacing}]
+set m6_pitch [expr {$m6_span / ceil($m6_span / 5.76)}]
+set m6_offset [expr {fmod($spine_low + $m6_edge + $m6_width / 2 - $core_ly, $m6_pitch)}]
+puts [format "M6: pairs every %.3f um, first at %.3f um" $m6_pitch [expr {$spine_low + $m6_edge + $m6_width / 2}]]
 
 # M7 PLACES
 # The slices' M6 pins are 0.16 um straps, whose own resistance counts against
@@ -134,7 +147,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \

@@ -5,16 +5,16 @@ set site_width 0.054
 set row_height 0.27
 set core_margin [expr {2 * $row_height}]
 set channel 10.2                                  ;# between west and east slices
-set margin_y [expr {10 * $row_height}]            ;# slice to the north and south die edges
+set margin_y $core_margin                         ;# slice to the north and south die edges
 set spine_height [expr {240 * $row_height}]       ;# see below
 set slice_utilization 0.54
 set placement_growth 1.2                          ;# scan twins, port buffers and repair over the netlist
 
-# The spine is 64.8 um, 18 um more than the upright 64x256 SRAM. The
-# completion SRAMs close M1 to M4 across the spine, so the 512 write bits and
-# the metadata bus that pass them have only M6 above them, and global routing
-# at placement overflowed on 22,700 edges with a 51.8 um spine, 1,340 at
-# 60.5 um and 345 at 64.8 um.
+# The spine is 64.8 um, 240 rows. It must hold the descriptor SRAMs (44.2 um
+# with their gap) and about 1,100 horizontal nets that cross the die's
+# middle. At the core margins, spines of 47.5, 51.8 and 56.2 um routed at
+# placement as well, but each raised the floorplan IR estimate of the top's
+# cells (2.00 to 2.31% against 1.98% at peak), so the spine keeps its height.
 
 # The header banks stand upright at the slice's west and east ends. Their
 # pins lie on M4 rows, which the router reaches straight from the lanes;
@@ -42,8 +42,8 @@ proc slice_outline {cell_area macro_area bank_height} {
 # 2:1 outline needs at their height. The rest goes to the west and east
 # ends of the top, beside both slice rows, where the ingress and outer
 # parser (west) and the retire, metadata and APB logic (east) sit next to
-# their pins. With 88 um slices the die is 492.5 x 246.2 um and each end
-# is about 72 um wide.
+# their pins. With 88 um slices the die is 483.9 x 241.9 um and each end
+# is about 68 um wide.
 proc top_outline {slice_width slice_height} {
   global channel spine_height margin_y site_width
   set die_height [expr {2 * $slice_height + $spine_height + 2 * $margin_y}]
