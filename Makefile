@@ -130,7 +130,7 @@ SLICE_HANDOFF_VIEWS := $(SLICE_ROUTED_VIEWS)/$(SLICE).lef $(foreach corner,$(SLI
 
 # $(1) level, $(2) folder, $(3) netlist, $(4) stage number, $(5) more variables, $(6) more inputs
 define layout_rule
-$(2)/$(word $(4),$(LAYOUT_STAGES)).sha: $(if $(filter 1,$(4)),$(3),$(2)/$(word $(4),$(LAYOUT_BEFORE)).odb) FORCE | tools-versions
+$(2)/$(word $(4),$(LAYOUT_STAGES)).sha: $(if $(filter 1,$(4)),$(3),$(2)/$(word $(4),$(LAYOUT_BEFORE)).odb) $(6) FORCE | tools-versions
 	$$(call stamp,$(if $(filter 1,$(4)),$(3),$(2)/$(word $(4),$(LAYOUT_BEFORE)).odb) $(call layout_script,$(1),$(4)) $(FLOW_COMMON) flow/settings_$(1).tcl $(call level_sdc,$(1)) $(6),$$(call layout_stage,$(1),$(2),$(3),$(call layout_script,$(1),$(4)),$(5)))
 
 $(2)/$(word $(4),$(LAYOUT_STAGES)).odb: $(2)/$(word $(4),$(LAYOUT_STAGES)).sha
