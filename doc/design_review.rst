@@ -13,8 +13,8 @@ A second review of the plan, on the same terms, found the four cases D10 to D13.
 them held for the plan as written, and each is now settled in *Tonasket-HSB interface*,
 from which the reference model is written.
 
-Building the design raised five more findings, B1 to B5, from the layout runs, the
-equivalence run and the walk's comparison with the reference model. They are listed after
+Building the design raised six more findings, B1 to B6, from the layout runs, the
+equivalence run, the walk's comparison with the reference model and the bench. They are listed after
 the review's findings.
 
 Every case names the bench run or flow run that covers it. Bench runs are selected by
@@ -290,7 +290,75 @@ Findings of the built design
        the ends up to the die corners it was 3.71% and 3.66%, worst at those corners,
        74 um from a bump of their own rail.
      - high
-     - Open. The ends' rows now stop 60 um from the spine, and the estimate is 2.11% and
-       2.12% at peak, and 2.64% and 2.65% in total at 1.25 times peak, within 3%. The M8
-       and M9 mesh is at the kit's width and spacing limits.
+     - Open. The ends' rows stop 60 um from the spine, the spine's edge M6 pairs keep clear
+       of the slices' halo, and the top's logic is bounded per row region. The top grid
+       is at 1.85% and 1.84% at the slices' pins and at 1.94% and 1.98% at the top's cells,
+       and every slice cell and the total are within 3% at 1.25 times peak (2.73%, 2.71%).
+       The M8 and M9 mesh is at the kit's width and spacing limits.
      - floorplan IR estimate, routed IR at sign-off
+   * - B6
+     - A packet of 2,048 beats or more with a full last beat makes the ingress length sum
+       wrap, so its stored count reads 0 and the record comes out ``TRUNCATED`` with
+       nothing parsed. The interface set no largest packet.
+     - low
+     - Fixed in *Tonasket-HSB interface* (Ingress stream): a packet is at most 65,535
+       bytes, the largest length that ``LENGTH`` holds. A longer packet still yields one
+       record in order and leaves later packets unaffected, with its fields unspecified.
+       The RTL is unchanged.
+     - ``shortframe`` (a 2,049-beat packet followed by a normal one)
+
+Review of the upright-bank floorplan
+------------------------------------
+
+The change to upright banks (a 492.53 x 246.24 um outline with ends beside the slice rows
+and 10 x 5 bumps) was reviewed by reading only, on the same terms as the plan. Each finding
+was then run, fixed at its cause where it failed, and covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The IR shares are not shown where the drops add. The estimate's total line equals
+       the top's worst point times 1.25, and that point is a top cell, where no slice drop
+       adds. Summing the level figures gives 2.44% at peak, 3.05% at 1.25 times peak.
+     - high
+     - Fixed in the method, open in the figure. The estimate prints the top grid at each
+       slice's M6 pins, the top's cells, and each slice cell as the top grid at its
+       slice's pins plus the slice's own estimate at 1.25 times peak, each against its
+       limit, and *Tonasket-HSB specification* (IR budget) states where each share applies.
+       Slice cells are at 2.73% and 2.71% at 1.25 times peak. The top's logic is bounded
+       per row region and the spine's edge M6 pairs were restored. The top's cells stay
+       0.04 and 0.08 points over their share (B5).
+     - ``make ir-estimate``, ``make cases`` (region and share cases)
+   * - R2
+     - The 64.8 um spine came from runs on the first outline, with the completion SRAMs
+       in the spine. They now stand in the east end, and a 51.8 um spine would make the
+       block about 10% smaller. The slices kept 2.7 um to the north and south die edges
+       for no stated reason.
+     - medium
+     - Partly fixed. The slices now stand at the core margin (0.54 um), and the outline is
+       483.89 x 241.92 um. The spine's height was derived again from what it holds and run
+       at 46.4, 47.5, 51.8, 56.2 and 64.8 um to global routing with the IR estimate. All
+       routed, but every smaller spine raised the top cells' estimate (2.00 to 2.31%
+       against 1.98%), so the spine keeps 64.8 um.
+     - trial floorplans to global route (``runs/spine_height.rst``)
+   * - R3
+     - The completion SRAM stack reaches about 15 um past the spine, and the ends' rows hold
+       the ingress, outer parser, retire, metadata and APB logic, while the specification
+       called it all the spine.
+     - low
+     - Fixed in *Tonasket-HSB specification* (Outline and spine): the top's region is the
+       spine plus a west and an east end beside the slice rows, with ingress in the west
+       end and retire in the east end.
+     - reading of the specification against the floorplan script
+
+The reading found no fault in the timing of the longest top wires after the change, the
+clock tree's arrival at the slices and port registers, the pin sides and edge capacity, the
+channel widths, the M6 reservation, the bump checkerboard or the slice's utilization
+arithmetic. The flat timing and the top's whole sign-off run cover the first two.

@@ -90,6 +90,21 @@ within 30 ps of it. The Liberty views give each port's timing from the ``clk`` o
 pin, with the block's own clock delay included, so the chip times its paths to the block
 from those views alone.
 
+The clock trees inside the block add these delays from the ``clk`` and ``pclk`` pins to
+the registers (the finished layout's clock reports, release run):
+
+==============================  ==========  ===========================  ===========================
+Registers                       Clock pin   SS, mean (range), ps         FF, mean (range), ps
+==============================  ==========  ===========================  ===========================
+top, 7,144 registers            ``clk``     372.5 (355.0 to 384.7)       235.4 (225.6 to 253.8)
+slices, 7,111 registers each    ``clk``     378.6 to 384.2               239.7 to 244.7
+APB, 87 registers               ``pclk``    221.9 (212.5 to 226.4)       144.0 (138.1 to 146.2)
+==============================  ==========  ===========================  ===========================
+
+The slices' figures are the top's delay to each slice's clock pin (181.7 to 187.3 ps at SS,
+121.4 to 126.4 ps at FF) plus the slice's own register mean (196.9 and 118.3 ps). The port
+registers lie within 17.5 ps (``clk``) and 7.3 ps (``pclk``) of their mean at SS.
+
 Resets
 ------
 
@@ -136,12 +151,24 @@ Bits 18k+17 to 18k of ``scan_in`` and ``scan_out`` belong to slice k (k from 0 t
 ``pclk``. No chain is longer than 500 flops, and no chain mixes clock domains, so the block
 has no lockup latches. A chip that joins a core chain to an APB chain must add a lockup
 latch between them. Every scan flop has only an inverted output, so a chain inverts at
-each flop. The final netlist gives each chain's order.
+each flop. The final netlists give each chain's order, and the chains are these (release
+run):
+
+================  ======  ===========  ========  ================
+``scan_in`` bits  Chains  Domain       Clock     Flops a chain
+================  ======  ===========  ========  ================
+18k+17 to 18k     18      slice k      ``clk``   395 or 396
+89 to 72          18      top, core    ``clk``   396 or 397
+90                1       top, APB     ``pclk``  44
+91                1       top, APB     ``pclk``  43
+================  ======  ===========  ========  ================
+
+In mode ``shift`` the chip's clock controller drives the shift clock into ``clk``.
 
 Floorplan and pins
 ------------------
 
-The block is 492.53 x 246.24 um, and the LEF gives the outline. Its pins are on two edges:
+The block is 483.89 x 241.92 um, and the LEF gives the outline. Its pins are on two edges:
 
 =======  ==========================================================================  =====
 Edge     Pins                                                                        Count
@@ -151,7 +178,7 @@ east     ``md_*``, ``apb_*``, ``pclk``, ``presetn``, ``scan_out``               
 =======  ==========================================================================  =====
 
 Every pin is on M4, on every second track, in groups placed from the middle of its edge
-outward. The east edge has no pin from y = 70.8 to 175.4 um, in front of the completion
+outward. The east edge has no pin from y = 68.7 to 173.3 um, in front of the completion
 SRAMs, so the metadata pins lie north and south of that stretch. The block routes signals
 on M1 to M7 and its power grid on M8 and M9, so the chip routes nothing across it. The LEF
 gives each pin's layer and place.
@@ -165,13 +192,13 @@ these sites fall on its bumps of the same net. Positions are the sites' centres 
 block's south-west corner.
 
 ===========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
-y \\ x (um)  21.264   71.264   121.264  171.264  221.264  271.264  321.264  371.264  421.264  471.264
+y \\ x (um)  16.944   66.944   116.944  166.944  216.944  266.944  316.944  366.944  416.944  466.944
 ===========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
-223.120      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
-173.120      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD
-123.120      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
-73.120       VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD
-23.120       VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
+220.960      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS    
+170.960      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD    
+120.960      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS    
+70.960       VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD    
+20.960       VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS    
 ===========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 The block draws no bump pad, since the Pad layer belongs to the package. Each site is a 16
@@ -181,32 +208,88 @@ points every 2 um along those straps, 24 a site and 600 a rail, and the bump-to-
 lists them. M8 and M9 spread the current across the block, and M7 takes it down to the
 slices and the top's own logic.
 
-Our floorplan estimate bounds the peak at about 245 mW, on sustained minimum-size SRv6
-traffic with all slices busy, which is about 16 mA a bump at 0.63 V. Of the 3% IR limit
-at 1.25 times peak, the block takes all of it from the feed points down to its cells, so
-the drop in the package and the bumps lies outside it. The estimate of the block's own
-drop is 2.64% (VDD) and 2.65% (VSS) at 1.25 times peak, within the limit, though the
-top's own part exceeds its share (see the specification, IR budget). The routed drops
-from the sign-off runs and the measured power are in the README.
+Power at peak, on sustained minimum-size SRv6 traffic with all slices busy, is the
+``workload`` bench run's activity in sign-off's power analysis at TT. The floorplan
+estimate bounds the same peak from the placed cells and the SRAM figures, and is the
+figure to plan the supply for.
+
+==========================================  ============  ==============  ====================
+Figure                                      Power         Current a rail  Run
+==========================================  ============  ==============  ====================
+sign-off, whole block, at peak              73.8 mW       117 mA          release run, top's sign-off
+sign-off, whole block, at 1.25 x peak       92.3 mW       146 mA          scaled from the above
+floorplan bound, at peak                    about 245 mW  about 390 mA    ``make ir-estimate``
+floorplan bound, at 1.25 x peak             about 306 mW  about 486 mA    ``make ir-estimate``
+==========================================  ============  ==============  ====================
+
+Currents are at the SS supply of 0.63 V. Of the 3% IR limit at 1.25 times peak, the block
+takes all of it from the feed points down to its cells, so the drop in the package and
+the bumps lies outside it. The two IR reports of the hand-off give these figures at peak:
+
+==============================================  =======  ==============  ==============
+Figure                                          Limit    VDD             VSS
+==============================================  =======  ==============  ==============
+floorplan estimate, top grid at the slices' pins  1.9%     1.850%          1.836%
+floorplan estimate, top's cells                 1.9%     1.944%          1.982%
+floorplan estimate, slice's own                 0.5%     0.330%          0.330%
+routed, sign-off of the top                     1.9%     0.616%          0.681%
+routed, sign-off of the slice                   0.5%     0.176%          0.173%
+==============================================  =======  ==============  ==============
+
+The floorplan estimate's top cells exceed their 1.9% share by up to 0.08 points, which is
+open (see the specification, IR budget). Its total at 1.25 times peak is within 3%.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed databases of both levels.
+``make handoff`` puts every view into ``build/handoff/`` with a manifest that names the
+commit and each file's SHA-256. The views are made from the routed and repaired databases
+after the sign-off runs, since the IR reports come from them.
 
-========================  =========================================================
-View                      Contents
-========================  =========================================================
-GDS                       the whole block, slices included
-LEF                       outline, pins and obstructions of ``hsb_top``
-Liberty                   timing views of ``hsb_top``, one per corner, slow (SS,
-                          0.63 V, 100 C) and fast (FF)
-netlist                   the final netlists of ``hsb_top`` and ``hsb_slice``, with
-                          the scan chains stitched
-SPEF                      parasitics of each level, the slice's once for its four
-                          instances
-SDC                       constraints of ``hsb_top``, one file per mode (``func``,
-                          ``shift``)
-bump-to-grid plan         each bump site's position, net and feed points
-IR reports                the floorplan estimate and the routed IR drop at peak
-========================  =========================================================
+===========================  ==================================================================
+View                         Contents and how it is made
+===========================  ==================================================================
+``hsb_top.gds``              the whole block with the slices merged, streamed from the final
+                             DEF with the kit's cell layouts. The kit's SRAMs are abstracts
+                             without layout, so their outlines are empty in the GDS.
+``hsb_top.lef``              outline, every signal pin with its edge, layer and place,
+                             obstructions on M1 to M7, and VDD and VSS as the M9 straps at the
+                             bump sites, written from the routed top, with the supply pins
+                             added from its special wires
+``hsb_top_ss.lib``,          timing views at SS (0.63 V, 100 C), TT and FF, each written in a
+``hsb_top_tt.lib``,          session of its own with one corner loaded, from the routed top with
+``hsb_top_ff.lib``           its extracted parasitics and the slices' routed views, from an SDC
+                             without driving cells. Modes ``func`` and ``shift`` give the same
+                             arcs, so one view a corner serves both. Figures through the SRAMs
+                             rest on their typical-only views and are estimates.
+``hsb_top.v``,               final netlists of both levels with the scan chains stitched
+``hsb_slice.v``
+``hsb_top.spef``,            parasitics of each level, the slice's once for its four instances
+``hsb_slice.spef``
+``hsb_top.func.sdc``,        the constraints of each mode as timed, written out resolved, with
+``hsb_top.shift.sdc``        numbers only
+``hsb_top.bump_plan.rst``,   the bump-to-grid plan: every site with its name, net, centre,
+``hsb_top.bump_plan.csv``,   size and feed straps, the M8 and M9 mesh, and the feed points that
+``hsb_top.bumps.toml``       the IR runs use
+``*.ir_estimate.txt``        the floorplan IR estimate of each level at peak, every figure
+                             against its limit with its worst point
+``hsb_top.ir_routed.txt``,   sign-off's routed drop at peak per rail, with worst points and a
+``hsb_top_ir.png``           map of the worst rail
+``MANIFEST``                 commit, checksums, and these notes
+===========================  ==================================================================
+
+``make abstract-check`` compares the top's timing views at SS and FF with flat timing of
+both levels' final netlists and parasitics, arc class by arc class (input setup and hold
+to ``clk`` and ``pclk``, clock to output, the clock pins' insertion delay), within 5 ps,
+and the LEF with the routed DEF (outline, pin names, sides, layers and places). The 5 ps
+is the margin that the top's final repair keeps for the same difference between a view and
+flat timing. The largest difference found while the check was written was 1.97 ps (SS clock to output).
+
+What was not checked
+--------------------
+
+* DRC covers the windows that sign-off draws, not the whole die.
+* The SRAMs are black boxes in DRC and LVS, because the kit has no layout for them.
+* The SRAM timing and power views are typical only. Timing through them is derated by 10%
+  at SS and FF, and figures that rest on them are estimates.
+* The kit has no antenna rules.

@@ -309,38 +309,52 @@ would have to turn round its corner.
 Outline and spine
 ~~~~~~~~~~~~~~~~~
 
-The spine is 64.8 um and the slices keep 2.7 um to the north and south die edges, so the
-die is 2 x 88.02 + 64.8 + 5.4 = 246.24 um high, and 2:1 asks for 492.48 um of width. Two
-slices and the 10.2 um channel take 348.24 um, which leaves the die 144.24 um short. We
-give that to a west end and an east end of the top, 72.12 um each and 72.14 um after
-rounding up to whole sites, which stand beside both slice rows. The outline is then
-2 x 169.02 + 10.2 + 2 x 72.14 = 492.53 um wide by 246.24 um, 2.000:1.
+The top's region is the spine between the two slice rows, plus a west end and an east end
+beside both rows, which the 2:1 outline leaves over. The ingress registers and the outer
+parser sit in the west end and the retire logic, the metadata registers and the APB
+registers in the east end, each next to its pins. The ends are not part of the spine.
+
+The die's height is two slices, the spine and a core margin of two rows (0.54 um) at the
+north and south edges, where the slices stand. The spine must hold:
+
+* the two descriptor SRAMs, 2 x 21.6 um with their 1 um gap, or 44.2 um, with their halos,
+* the rows of the dispatcher and the write spine registers beside them,
+* the horizontal wires that run along the die. About 1,100 nets cross the die's middle
+  in the placed top (the write spine to the east slices, the descriptor buses, and the
+  west slices' result buses to the completion stage). M4 and M6 in the spine give about
+  26 usable tracks a micron at the router's 25% adjustment, and the slices' M6 bands
+  another 930 tracks over both rows.
+
+The SRAMs set the least height, about 46.4 um (172 rows). We placed, routed globally and
+estimated the IR drop of the top at 172, 176, 192, 208 and 240 rows, all with the core
+margin. Overflow counts gcell edges after global routing at placement and again after the
+clock tree, and slack is at placement with ideal clocks. The IR figures are the floorplan
+estimate of the top's cells at peak, worse rail, with the current grid; 172 rows ran with
+the earlier grid and estimate only.
+
+============  =================  ===========  ==============  ===============  ================
+Spine (um)    Die (um)           Bumps        Overflow        Slack (ps)       Top cells, IR
+============  =================  ===========  ==============  ===============  ================
+46.44         447.17 x 223.56    9 x 5        9, 153          -40.2            not run
+47.52         449.33 x 224.64    9 x 5        14, 31          -18.0            2.08%
+51.84         457.97 x 228.96    9 x 5        29, 58          +41.9            2.31%
+56.16         466.61 x 233.28    10 x 5       18, 23          +31.7            2.00%
+64.80         483.89 x 241.92    10 x 5       36, 43          +104.4           1.98%
+============  =================  ===========  ==============  ===============  ================
+
+Every height routed with timing met or nearly met after the clock tree, but each smaller
+spine raised the top's estimated drop, so we kept 64.8 um (240 rows). The die is then
+2 x 88.02 + 64.8 + 2 x 0.54 = 241.92 um high, and 2:1 asks for 483.84 um of width. Two
+slices and the 10.2 um channel take 348.24 um, and the west and east ends take 67.82 um
+each after rounding up to whole sites. The outline is 483.89 x 241.92 um (2.000:1, 117,063
+um\ :sup:`2`). Earlier the slices kept 2.7 um from the north and south edges for no
+reason that held, and the outline was 492.53 x 246.24 um.
 
 The top's rows cover the spine and both ends, up to 2 um from the slices and up to 60 um
 above and below the spine. The channel and the margins above and below the slices hold no
 cells, because cells there would sit far from all they serve. The ends' rows stop short of
-the die corners, which lie up to 74.9 um from a bump of one rail (see Bumps). Within 60 um
-of the spine no row is farther than 54 um from a bump of either rail. The west end holds the ingress registers and the outer parser, and
-the east end the retire logic, the metadata registers and the APB registers, each next to
-its pins.
-
-The spine height was set by the upright ``fakeram7_64x256`` (33.25 x 46.8 um). That SRAM
-cannot be turned, because its pins lie on every M4 track and turned pins would need V4
-cuts closer than the spacing rule allows. The plan's 52 um (the SRAM and its halos) did
-not route. Upright in the spine, the two completion SRAMs blocked M1 to M4 across it, and
-the 512 write bits and the metadata bus that passed them needed M6 and M7 above them.
-On the first outline, global routing at placement overflowed as follows:
-
-============  ==================
-Spine (um)    Overflowed edges
-============  ==================
-51.8          22,700
-60.5          1,340
-64.8          345
-69.1          64
-============  ==================
-
-We took 64.8 um (240 rows), 18 um more than the SRAM, and the spine keeps that height.
+the die corners, which lie up to 70.2 um from a bump of one rail (see Bumps), and within
+60 um of the spine no row is farther than 53 um from a bump of either rail.
 
 The two ``fakeram7_128x64`` descriptor SRAMs (16.72 x 21.6 um) are stacked at the west end
 of the spine, in line with the west slices' west edges and about the spine's middle. They
@@ -349,14 +363,17 @@ lies west of them in the west end. They stand 1 um apart, because abutted, the w
 the upper one's first read pin broke M4 spacing against the lower one's obstruction. The
 dispatcher and the write spine registers take the middle of the spine.
 
-The two completion SRAMs are stacked R0 against the die's east edge, 1 um inside the
-core, about the spine's middle and 1 um apart, with their pins toward the retire logic to
-their west. The stack is 94.6 um tall and reaches about 15 um past the spine on either
-side. The east end has no slice beside it, so the retire logic and the metadata registers
-spread north and south of the spine, and the metadata pins sit north and south of the
-stack, where no SRAM lies between them and their registers. Facing each other across a
-24 um channel in the spine, as on the first outline, the two SRAMs left only M6 for every
-wire that passed them, and global routing at placement overflowed on 240 edges.
+The two completion SRAMs (``fakeram7_64x256``, 33.25 x 46.8 um) are stacked R0 against
+the die's east edge in the east end, 1 um inside the core, about the spine's middle and
+1 um apart, with their pins toward the retire logic to their west. That SRAM cannot be
+turned, because its pins lie on every M4 track and turned pins would need V4 cuts closer
+than the spacing rule allows. The stack is 94.6 um tall and reaches about 15 um past the
+spine on either side, beside the east slices. The retire logic and the metadata registers
+spread north and south of the spine in the east end, and the metadata pins sit north and
+south of the stack, where no SRAM lies between them and their registers. On the first
+outline the completion SRAMs stood in the spine, where they closed M1 to M4 across it and
+a 51.8 um spine overflowed on 22,700 edges. Facing each other across a 24 um channel in
+the spine, they left only M6 for every wire that passed them (240 overflowed edges).
 
 Channels and M6 bands
 ~~~~~~~~~~~~~~~~~~~~~
@@ -578,11 +595,11 @@ Bumps
 ~~~~~
 
 Bumps sit on the chip's 50 um grid, as many sites as lie wholly on the die, which on a
-492.53 x 246.24 um block is 10 columns by 5 rows. The grid is centred on the die, with
-columns at x = 21.264 + 50k um (k from 0 to 9) and rows at y = 23.120 + 50j um (j from 0
+483.89 x 241.92 um block is 10 columns by 5 rows. The grid is centred on the die, with
+columns at x = 16.944 + 50k um (k from 0 to 9) and rows at y = 20.960 + 50j um (j from 0
 to 4) from the south-west corner. A site is VDD where k + j is even and VSS where it is
 odd, so each rail has 25 bumps. The same rail's bumps are 71 um apart on the diagonals,
-and no point of the die lies more than 74.9 um from a bump of either rail. The farthest
+and no point of the die lies more than 70.2 um from a bump of either rail. The farthest
 points are die corners whose own bump belongs to the other rail, the east corners for VDD
 and the west corners for VSS.
 
@@ -641,43 +658,65 @@ IR budget
 
 The limit is 3% of the supply per rail at 1.25 times peak power. Static drop scales with
 current, so that is 2.4% at peak, which is what sign-off measures. The drops of the two
-levels add, so we share it out:
+levels add: a slice's cell sees the top grid's drop at that slice's M6 supply pins plus the
+slice's own drop from those pins to the cell. A top cell sees only the top grid's drop. So
+we share the limit out by where it applies:
 
 ================================================  ==========  ==============
 Part                                              At peak     At 1.25 x peak
 ================================================  ==========  ==============
-top, bumps to slice pins and to the top's cells   1.9%        2.4%
+top grid, bumps to the slices' M6 pins            1.9%        2.4%
+top grid, bumps to the top's own cells            1.9%        2.4%
 slice, its M6 pins to its cells                   0.5%        0.6%
-total                                             2.4%        3.0%
+slice cells, the first and third together         2.4%        3.0%
 ================================================  ==========  ==============
+
+The top's share bounds both of its parts, because the slices' pins and the top's cells hang
+on the same grid and the top's cells get no slice share on top. The slice's share is what
+is left of the 3% at a slice cell.
 
 At floorplan our own script solves the committed grid from current bounds per slice and for
 the top, with a capped sum over the block, as in *Early Power Grid Verification Under
 Circuit Current Uncertainties* (Ferzli, Najm and Kruse), sections 2 and 3, at 1.25 times the
-peak bounds. Its estimate must not fall below the routed figure, so the bounds are kept
-conservative. Its results on the current grid are these:
+peak bounds. Local bounds cap each 8 um tile at 1.5 times the block's mean power density,
+each SRAM's pins at twice their share, and, in the top, each row region (west end, spine,
+east end) at twice its share of the placed cells' power. Global bounds cap each SRAM, each
+block's logic and each block, and the block as a whole. The region caps rest on the slice's
+workload run, in which a third of the slice drew up to 1.72 times its share of the placed
+cells' power and a twelfth up to 2.07 times. The estimate must not fall below the routed
+figure, so the bounds are kept conservative.
 
-===============================  =======  =======  =======  ======
-Check                            Limit    VDD      VSS      Result
-===============================  =======  =======  =======  ======
-slice, at peak                   0.5%     0.330%   0.330%   pass
-top, at peak                     1.9%     2.111%   2.116%   fail
-total, at 1.25 x peak            3.0%     2.639%   2.645%   pass
-===============================  =======  =======  =======  ======
+The script prints each part on its own line against its limit, with the worst point and the
+drop along the path to it by layer. Its results on the current grid (``make ir-estimate``,
+release run) are these:
 
-The slice's whole sign-off run gives a routed drop of 0.18% (1.23 mV), below its estimate
-of 0.33% (2.08 mV) as required. ``make ir-compare`` holds each level's estimate to its
-routed figure, and the README gives the top's.
+=========================================  =======  =======  =======  ======
+Check                                      Limit    VDD      VSS      Result
+=========================================  =======  =======  =======  ======
+slice, its pins to its cells, at peak      0.5%     0.330%   0.330%   pass
+top grid at the slices' pins, at peak      1.9%     1.850%   1.836%   pass
+top grid at the top's cells, at peak       1.9%     1.944%   1.982%   fail
+slice cells, at 1.25 x peak                3.0%     2.725%   2.708%   pass
+worst of every cell, at 1.25 x peak        3.0%     2.725%   2.708%   pass
+=========================================  =======  =======  =======  ======
 
-With rows in the ends up to the die corners, the top's estimate was 3.71% (VDD) and 3.66%
-(VSS) at peak, worst on the M1 rails at the corners whose own bump belongs to the other
-rail. The ends' rows now stop 60 um from the spine, and the estimate fell to the figures
-above. The top still exceeds its 1.9% share, while the total at 1.25 times peak is within
-3%. Its worst points are now a spine row beside the descriptor SRAMs, at (94.4, 92.1) um
-for VDD, and the spine's rows at the west die edge, at (0.5, 123.1) um for VSS. With every
-current cap spread evenly over its sources, the same grid gives 0.88% (VDD) and 0.74%
-(VSS) at peak, so most of the estimate is the current bound that it puts into the tiles
-nearest those points. This is open (*Tonasket-HSB design review*, B5).
+The top's cells miss their share by 0.04 and 0.08 points. The worst points are spine rows at
+(267.3, 120.7) um for VDD and (116.5, 121.0) um for VSS, in the middle of the spine and
+about 50 um from the nearest bump of their rail. On the grid before, the trace of the worst
+top cell's path put 59% of its drop in the M8 and M9 mesh between the bump and the spine,
+which is at the kit's width and spacing limits, and 29% in M5 and its vias. This is the
+third grid that we estimated. With rows in the ends up to the
+die corners the top was at 3.71% (VDD) and 3.66% (VSS). With the ends' rows stopped 60 um
+from the spine it was 2.11% and 2.12%, and the worst top cells drew their current 5 um along
+M5 from the nearest M6 pair, because the slices' halo had cut the pairs along both spine
+edges. The edge pairs now keep clear of the halo, and the top's logic is bounded per row
+region. The miss stays open (*Tonasket-HSB design review*, B5), while every slice cell and
+the total at 1.25 times peak are within 3%.
+
+The whole sign-off runs give routed drops well below these estimates, as required. ``make
+ir-compare`` holds each level's estimate to its routed figure, and ``make ir-picture`` maps
+each level's worst rail with the routed worst points beside the estimate's
+(``runs/ir_points.rst``). The README gives both figures.
 
 Test
 ----
