@@ -54,8 +54,38 @@ The slice stands at 53.8% after placement. The top's utilization counts the slic
 macros and has no target. The same layout scripts gave these figures at commits d35a129
 and f94461e, since the later commits change only the Makefile's sign-off job count.
 
+Release run, commit 838eb44 (make signoff, 4 threads), die 483.89 x 241.92 um
+------------------------------------------------------------------------------
+
+Columns as the specification names them. Overflow is gcell edges after global routing
+(the detailed router resolved them), DRC is the router's violation count, and area is the
+design area that the layout reports (cells, taps and macros, the slices counted as macros
+at the top).
+
+=====  =================  ========  ========  =========  ========  =====  ============
+Level  Stage              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+=====  =================  ========  ========  =========  ========  =====  ============
+slice  placement          n/a       n/a       n/a        n/a       n/a    7,855
+slice  clock tree         +15.3     0         +14.8      n/a       n/a    8,164
+slice  global route       +15.3     0         -4.7       8         n/a    n/a
+slice  after hold repair  +15.3     0         +15.0      n/a       n/a    n/a
+slice  detailed route     +18.3     0         +12.5      n/a       0      n/a
+slice  ECO                +18.3     0         +14.6      n/a       0      8,247
+top    placement          n/a       n/a       n/a        n/a       n/a    67,881
+top    clock tree         +107.7    0         +14.9      n/a       n/a    67,954
+top    global route       +98.0     0         -17.9      172       n/a    n/a
+top    after hold repair  +102.2    0         +15.0      n/a       n/a    n/a
+top    detailed route     +109.5    0         +5.0       n/a       0      n/a
+top    ECO                +109.5    0         +13.8      n/a       0      69,085
+=====  =================  ========  ========  =========  ========  =====  ============
+
+Hold at global route is before the repair in the same stage. Sign-off of the same layout
+gave the slice +20.5 ps and +13.6 ps and the top +115.8 ps and +14.0 ps
+(``signoff_third.rst``). The spine-height trials are in ``spine_height.rst``.
+
 Sign-off runs
 -------------
 
 See ``signoff_first.rst`` for the whole runs of both levels on the turned banks and
-``signoff_second.rst`` for those on the upright banks, with their excerpts.
+``signoff_second.rst`` for those on the upright banks, and ``signoff_third.rst`` for the
+release run, with their excerpts.
