@@ -26,8 +26,9 @@ those of the 492.53 x 246.24 um outline::
 
 The moves follow from the smaller outline and are not faults. The file was recorded again
 from this layout with ``signoff run --only size,placement,routing,slack,record --record``
-on the same build (see the README for its result). A whole run of the top on the recorded
-file has not been made.
+on the same build (4 checks passed, 34 minutes): die area 117,062 um2, setup slack
++115.8 ps, hold slack +14.0 ps, wire length 579,493 um, cell area 5,584.5 um2. A whole run
+of the top on the recorded file has not been made.
 
 Excerpts
 --------
