@@ -437,14 +437,14 @@ Figure                              ``hsb_slice``    ``hsb_top``      ``hsb_top`
                                     ``clk``          ``clk``          ``pclk``
 ==================================  ===============  ===============  ===============
 registers                           7,111            7,144            87
-insertion delay, register mean      196.9 (118.3)    364.7 (228.9)    192.2 (120.5)
-register skew                       12.4 (13.5)      25.1 (26.9)      8.6 (5.2)
-port registers, farthest from mean  7.4 (7.8)        16.3 (13.9)      4.4 (3.3)
-worst clock pin slew                44.6             43.5             38.6
+insertion delay, register mean      196.9 (118.3)    372.5 (235.4)    221.9 (144.0)
+register skew                       12.4 (13.5)      29.8 (28.2)      13.9 (8.1)
+port registers, farthest from mean  7.4 (7.8)        17.5 (18.4)      7.3 (5.9)
+worst clock pin slew                44.6             45.6             33.8
 ==================================  ===============  ===============  ===============
 
-Times are in ps. The slices' ``clk`` pins are reached 184.2 to 188.8 ps ahead of the
-top's register mean at SS (109.2 to 113.5 ps at FF), which the slices' own insertion delay
+Times are in ps, from the release run. The slices' ``clk`` pins are reached 185.2 to
+190.8 ps ahead of the top's register mean at SS (108.9 to 114.0 ps at FF), which the slices' own insertion delay
 makes up.
 
 Resets
@@ -561,12 +561,12 @@ synchronizers, are bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency`` 
 budgets are set from the registered boundary.
 
 After routing, with extracted parasitics at SS and FF, the slice has 18.3 ps of setup
-slack and 14.6 ps of hold slack, and the top 129.2 ps and 14.1 ps (the finished layouts'
-timing reports). Sign-off gives the slice 20.5 ps and 13.6 ps and the top 138.4 ps and
-13.5 ps, in both modes. Our flat timing across the hierarchy, with each level's final
+slack and 14.6 ps of hold slack, and the top 109.5 ps and 13.8 ps (the finished layouts'
+timing reports, release run). Sign-off gives the slice 20.5 ps and 13.6 ps and the top
+115.8 ps and 14.0 ps, in both modes. Our flat timing across the hierarchy, with each level's final
 netlist and parasitics, gives 39.8 ps of setup slack at SS, inside the slices' walk, and
-14.1 ps of hold slack at FF. Hold inside a slice is the same flat as alone, because the
-top's tree reaches the four slices' clock pins within 5 ps of each other.
+13.8 ps of hold slack at FF. Hold inside a slice is the same flat as alone, because the
+top's tree reaches the four slices' clock pins within 6 ps of each other.
 
 Power
 -----
@@ -614,7 +614,7 @@ power from the placed cells and the SRAM figures: 33.9 mW of logic and 21.3 mW o
 the top, and 33.9 mW and 13.6 mW in each slice, about 245 mW in all. At 0.63 V that is
 about 390 mA a rail and 16 mA a bump, and about 2.0 W/mm\ :sup:`2`. These are the
 estimate's bounds, not expected figures. Sign-off's power on the ``workload`` run is
-12.7 mW for a slice and 73.6 mW for the whole block, against 47.5 mW and about 245 mW in
+12.7 mW for a slice and 73.8 mW for the whole block, against 47.5 mW and about 245 mW in
 the estimate.
 
 Grid
