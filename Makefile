@@ -493,7 +493,7 @@ ir-compare:
 
 ir-picture:
 	mkdir -p runs/pictures
-	python3 scripts/ir_picture.py --table $(IR_REPORTS)/worst_points.txt \
+	python3 scripts/ir_picture.py --block $(SLICE) --table $(IR_REPORTS)/worst_points.txt \
 	  --level $(SLICE) slice $(BUILD)/signoff/$(SLICE) $(IR_REPORTS)/hsb_slice.txt runs/pictures/$(SLICE)_ir.png \
 	  --level $(TOP) top $(BUILD)/signoff/$(TOP) $(IR_REPORTS)/hsb_top.txt runs/pictures/$(TOP)_ir.png
 

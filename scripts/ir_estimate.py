@@ -49,11 +49,12 @@ TOGGLE_FJ = 1.7          # one output transition: internal energy and the load s
 ACTIVITY = 0.2           # output transitions per cell and cycle at peak traffic
 LEAKAGE_NW = 70.0        # mean cell at SS and 100 C with a quarter of the cells SLVT
 # Cells grow after placement by the clock tree and hold repair, and flops do
-# not. The slice went from 28,448 placed cells to 32,253 routed, which is the
-# power of its placed cells and flops times 1.05. The top, whose long wires take
-# most of the hold buffers, went from 27,902 to 40,725, or 1.18 times. From the
-# floorplan netlist the top grew from 18,023 to 31,015 at placement (long-wire
-# buffers), so a count taken there is doubled.
+# not. The slice went from 28,448 placed cells to 32,253 routed, which draws
+# the power of its placed cells and flops times 1.05. The top, whose long wires
+# take most of the hold buffers, went from 27,902 to 40,725, or 1.18 times the
+# placed power. Both factors apply to cells and flops alike. From the floorplan
+# netlist the top grew from 18,023 to 31,015 at placement (long-wire buffers),
+# so a count taken there is doubled.
 GROWTH_PLACED = 1.15
 GROWTH_PLACED_TOP = 1.2
 GROWTH_FLOORPLAN = 2.0
@@ -73,11 +74,12 @@ PEAK_SCALE = 1.25
 # REGIONS
 # The top's logic is capped per row region (west end, spine, east end) at the
 # region's share of the placed cells' power, grown as the whole block, times a
-# margin. Activity is far from even: on the slice's workload run, a third of
-# the slice drew up to 1.72 times its share of the placed cells' power, and a
-# twelfth up to 2.07 times. The top's regions grew within 3% of the block's rate
-# after placement.
-REGION_MARGIN = 2.0
+# margin. Activity is far from even: on the top's workload run the west end,
+# with 1.2% of the placed cells' power, drew 4.7% of the logic's (4.0 times its
+# share, with the clock's root and the ingress buffers there), the spine 1.15
+# times and the east end 0.4 times. The margin covers the west end with 10% to
+# spare, so only the west end's cap binds.
+REGION_MARGIN = 4.5
 REGION_NAMES = ("west", "spine", "east")
 
 # BUMPS

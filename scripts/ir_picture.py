@@ -117,22 +117,41 @@ def die_of(run, points):
 
 
 def estimate_points(path, parts):
+    # Worst point of each line, by rail and part
     found = {}
     try:
         with open(path) as handle:
             for line in handle:
                 match = ESTIMATE_LINE.match(line)
                 if match and match.group(2) in parts:
-                    net = match.group(1)
-                    entry = (float(match.group(3)), float(match.group(4)), match.group(2), match.group(5),
-                             match.group(6), float(match.group(7)), float(match.group(8)))
-                    if net not in found or entry[0] > found[net][0]:
-                        found[net] = entry
+                    found[(match.group(1), match.group(2))] = (
+                        float(match.group(3)), float(match.group(4)), match.group(2), match.group(5),
+                        match.group(6), float(match.group(7)), float(match.group(8)))
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     for net in ("VDD", "VSS"):
-        if net not in found:
-            fail(f"{path} has no worst point of {net} on a line of {', '.join(parts)}")
+        for part in parts:
+            if (net, part) not in found:
+                fail(f"{path} has no worst point of {net} on its {part} line")
+    return found
+
+
+def block_instances(run, masters):
+    # Instances of the hardened blocks, whose single terminal in the routed run stands for their pins
+    if not masters:
+        return set()
+    path = os.path.join(run, "layout", "final.def")
+    found = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) > 2 and words[0] == "-" and words[2] in masters:
+                    found.add(words[1].replace("\\", ""))
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not found:
+        fail(f"{path} has no instance of {', '.join(masters)}")
     return found
 
 
@@ -190,7 +209,7 @@ class Canvas:
                          + chunk(b"IEND", b""))
 
 
-def draw(path, design, net, supply, points, die, estimate, bins, zoom):
+def draw(path, design, net, supply, points, die, estimate, bins, zoom, blocks):
     step = max(die[2] - die[0], die[3] - die[1]) / bins
     columns = int(math.ceil((die[2] - die[0]) / step))
     lines = int(math.ceil((die[3] - die[1]) / step))
@@ -217,6 +236,14 @@ def draw(path, design, net, supply, points, die, estimate, bins, zoom):
         x = 20 + bx * zoom
         y = top + by * zoom
         canvas.box(x, y, x + zoom, y + zoom, colour(drop / worst[4]))
+
+    # a block's one terminal as a square large enough to see
+    for name, _, x, y, drop in points:
+        if name in blocks:
+            px = 20 + int((x - die[0]) / step * zoom)
+            py = top + int((die[3] - y) / step * zoom)
+            canvas.box(px - 5, py - 5, px + 6, py + 6, (0, 0, 0))
+            canvas.box(px - 4, py - 4, px + 5, py + 5, colour(drop / worst[4]))
 
     def spot(x, y):
         return 20 + int((x - die[0]) / step * zoom), top + int((die[3] - y) / step * zoom)
@@ -252,6 +279,7 @@ def main():
                         help="design, slice or top, sign-off run folder, estimate report, picture to write")
     parser.add_argument("--bins", type=int, default=400, help="bins along the die's longer side")
     parser.add_argument("--zoom", type=int, default=2, help="pixels a bin")
+    parser.add_argument("--block", action="append", help="master of a hardened block at the top")
     parser.add_argument("--table", help="write the table here too")
     args = parser.parse_args()
 
@@ -261,6 +289,7 @@ def main():
             if kind not in PARTS:
                 fail(f"{design}: kind '{kind}', not slice or top")
             estimates = estimate_points(estimate_path, PARTS[kind])
+            blocks = block_instances(run, args.block or []) if kind == "top" else set()
             rails = {net: routed_drops(run, net) for net in ("VDD", "VSS")}
             worst_net = max(rails, key=lambda net: max(p[4] for p in rails[net][1]))
             # the ground's own figure is 0 V, so shares are of the power rail's
@@ -268,21 +297,36 @@ def main():
             if supply <= 0:
                 fail(f"{run}: no rail has a supply above 0 V")
             for net, (_, points) in rails.items():
-                worst = max(points, key=lambda p: p[4])
                 if net == worst_net:
-                    draw(png, design, net, supply, points, die_of(run, points), estimates[net], args.bins, args.zoom)
-                estimate = estimates[net]
-                apart = math.hypot(worst[2] - estimate[5], worst[3] - estimate[6])
-                rows.append((design, net, f"{worst[4] * 1e3:.2f} mV {100 * worst[4] / supply:.3f}%",
-                             f"{worst[0]} {worst[1]} ({worst[2]:.1f}, {worst[3]:.1f})",
-                             f"{estimate[0]:.2f} mV {estimate[1]:.3f}% ({estimate[2]})",
-                             f"{estimate[3]} {estimate[4]} ({estimate[5]:.1f}, {estimate[6]:.1f})", f"{apart:.1f}"))
+                    estimate = max((e for (n, _), e in estimates.items() if n == net), key=lambda e: e[0])
+                    draw(png, design, net, supply, points, die_of(run, points), estimate, args.bins, args.zoom,
+                         blocks)
+                # at the top, the blocks' terminals against the top grid at their pins, and the rest
+                # against the top's cells
+                if kind == "slice":
+                    groups = [("slice", points)]
+                elif blocks:
+                    groups = [("top-cells", [p for p in points if p[0] not in blocks]),
+                              ("top-pins", [p for p in points if p[0] in blocks])]
+                else:
+                    part = max(PARTS[kind], key=lambda name: estimates[(net, name)][0])
+                    groups = [(part, points)]
+                for part, members in groups:
+                    if not members:
+                        fail(f"{run}: no {net} terminal for the {part} line")
+                    worst = max(members, key=lambda p: p[4])
+                    estimate = estimates[(net, part)]
+                    apart = math.hypot(worst[2] - estimate[5], worst[3] - estimate[6])
+                    rows.append((design, net, part, f"{worst[4] * 1e3:.2f} mV {100 * worst[4] / supply:.3f}%",
+                                 f"{worst[0]} {worst[1]} ({worst[2]:.1f}, {worst[3]:.1f})",
+                                 f"{estimate[0]:.2f} mV {estimate[1]:.3f}%",
+                                 f"{estimate[3]} {estimate[4]} ({estimate[5]:.1f}, {estimate[6]:.1f})", f"{apart:.1f}"))
             print(f"ir picture: {design} {worst_net} in {png}")
     except PictureError as error:
         print(f"IR PICTURE FAIL: {error}")
         return 1
 
-    head = ("Level", "Rail", "Routed worst", "Routed at", "Estimate worst", "Estimate at", "Apart (um)")
+    head = ("Level", "Rail", "Part", "Routed worst", "Routed at", "Estimate worst", "Estimate at", "Apart (um)")
     widths = [max(len(str(r[k])) for r in rows + [head]) for k in range(len(head))]
     rule = "  ".join("=" * w for w in widths)
     lines = [rule, "  ".join(h.ljust(w) for h, w in zip(head, widths)), rule]
