@@ -473,9 +473,13 @@ cases-flat: $(FLAT_FINALS)
 
 # SIGN-OFF, FUNCTION
 # Lock, design, bench, coverage and mutants at both levels. Coverage joined with the RTL freeze.
-signoff-function:
-	signoff run signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SLICE).function
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).function
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: signoff-function-slice signoff-function-top
+signoff-function: signoff-function-slice signoff-function-top
+signoff-function-slice:
+	signoff run signoff/$(SLICE).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$(SLICE).function
+signoff-function-top:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$(TOP).function
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed slice, and the constraints of the top on its synthesized netlist
@@ -503,18 +507,31 @@ ir-picture:
 # fails, and the target fails if any did.
 OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare ir-picture abstract-check
 SIGNOFF_JOBS := 6
+# The floorplan IR estimate reads only the grid and the placement, and runs on one core for about half
+# an hour, so it runs beside the sign-off runs and its log is printed when it ends.
+IR_ESTIMATE_LOG := $(BUILD)/ir_estimate.log
 signoff: handoff-views
-	@status=0; \
+	@status=0; mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory ir-estimate > $(IR_ESTIMATE_LOG) 2>&1 & estimate=$$!; \
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
+	wait $$estimate; estimated=$$?; cat $(IR_ESTIMATE_LOG); \
+	[ $$estimated -eq 0 ] || { echo "ir-estimate FAILED"; status=1; }; \
+	for check in $(filter-out ir-estimate,$(OWN_CHECKS)) handoff; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := sim fourstate cases signoff-function synth-slice equiv-slice place-slice integrity-slice cases-integrity \
+# The function checks need only the sources and run beside the flow's steps, which run in order.
+CI_FLOW_STEPS := sim fourstate cases synth-slice equiv-slice place-slice integrity-slice cases-integrity \
   route-slice equiv-slice-placed targets-slice synth-top early
-ci: $(CI_STEPS)
-	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+CI_STEPS := signoff-function-slice signoff-function-top ci-flow
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) -j1 $(CI_FLOW_STEPS)
+ci:
+	$(MAKE) -j3 --output-sync=target $(CI_STEPS)
+	@echo "$(words $(CI_FLOW_STEPS) signoff-function-slice signoff-function-top) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP)
