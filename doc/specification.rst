@@ -630,7 +630,7 @@ M9, M8       2 um straps, the widest the kit allows, alternating VDD and VSS, ei
 M7           0.544 um straps every 2.4 um for each net, placed so that a strap of each
              net lies near every end of the slices' M6 supply pins
 M6           0.288 um pairs every 5.76 um in the spine and the ends
-M5           0.12 um pairs every 2.7 um, and over the SRAMs 0.216 um pairs every 1.35 um
+M5           0.216 um pairs every 2.7 um, and over the SRAMs 0.216 um pairs every 1.35 um
              that cross their M4 supply pins
 M1, M2       rails in the rows of the spine and the ends
 ===========  ===========================================================================
@@ -680,11 +680,15 @@ the top, with a capped sum over the block, as in *Early Power Grid Verification 
 Circuit Current Uncertainties* (Ferzli, Najm and Kruse), sections 2 and 3, at 1.25 times the
 peak bounds. Local bounds cap each 8 um tile at 1.5 times the block's mean power density,
 each SRAM's pins at twice their share, and, in the top, each row region (west end, spine,
-east end) at twice its share of the placed cells' power. Global bounds cap each SRAM, each
-block's logic and each block, and the block as a whole. The region caps rest on the slice's
-workload run, in which a third of the slice drew up to 1.72 times its share of the placed
-cells' power and a twelfth up to 2.07 times. The estimate must not fall below the routed
-figure, so the bounds are kept conservative.
+east end) at 4.5 times its share of the placed cells' power. Global bounds cap each SRAM,
+each block's logic and each block, and the block as a whole. The region caps rest on the
+top's workload run in the whole sign-off run of commit 838eb44: the west end, with 1.2% of
+the placed cells' power, drew 4.7% of the top logic's power (4.0 times its share, with the
+clock's root and the ingress buffers there), the spine 1.15 times its share and the east
+end 0.4 times. The margin covers the west end with 10% to spare. The slice's own workload
+run, in which a third of the slice drew up to 1.72 times its share and a twelfth up to 2.07
+times, set the first margin of 2. The estimate must not fall below the routed figure, so
+the bounds are kept conservative.
 
 The script prints each part on its own line against its limit, with the worst point and the
 drop along the path to it by layer. Its results on the current grid (``make ir-estimate``,

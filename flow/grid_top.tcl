@@ -142,11 +142,16 @@ puts [format "M7: offset %.3f um, pin ends at most %.3f um from a strap of their
 # overflowed on 188 edges, against 60 with straps every 10 um, mostly where
 # the east buses turn down to the spine. Every 3.6 um it was 112 edges, for
 # a drop 0.2 to 0.3 points higher. The vias to M7 and to M9 keep their cuts
-# apart as the kit's cut spacing rules need.
+# apart as the kit's cut spacing rules need. The core's M5 pairs are 0.216 um
+# wide, as over the SRAMs: at 0.12 um, M5 and its vias carried most of the
+# floorplan estimate's drop below M8 at the worst top cells (1.975% and 1.982%
+# of the supply against the top's 1.9% share); at 0.216 um the estimate reads
+# 1.772% and 1.805%, and global routing after the clock tree left 24
+# overflowed edges, against 139.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset
