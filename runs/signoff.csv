@@ -13,16 +13,16 @@ hsb_slice,synth_cells,25411
 hsb_slice,timed_endpoints,29736
 hsb_slice,wire_length_um,343330
 hsb_top,bench_mpps,333.4
-hsb_top,cell_area_um2,5584.53
+hsb_top,cell_area_um2,5526.11
 hsb_top,core_area_um2,89156.1
 hsb_top,die_area_um2,117062
 hsb_top,excepted_endpoints,336
 hsb_top,exceptions,10
-hsb_top,hold_slack_ns,0.01396
+hsb_top,hold_slack_ns,0.013674
 hsb_top,max_delays_ns,1
 hsb_top,period_ns,1
 hsb_top,power_mw,73.6437
-hsb_top,setup_slack_ns,0.115764
+hsb_top,setup_slack_ns,0.106367
 hsb_top,synth_cells,18023
 hsb_top,timed_endpoints,34508
-hsb_top,wire_length_um,579493
+hsb_top,wire_length_um,562287
