@@ -290,11 +290,14 @@ Findings of the built design
        the ends up to the die corners it was 3.71% and 3.66%, worst at those corners,
        74 um from a bump of their own rail.
      - high
-     - Open. The ends' rows stop 60 um from the spine, the spine's edge M6 pairs keep clear
-       of the slices' halo, and the top's logic is bounded per row region. The top grid
-       is at 1.85% and 1.84% at the slices' pins and at 1.94% and 1.98% at the top's cells,
-       and every slice cell and the total are within 3% at 1.25 times peak (2.73%, 2.71%).
-       The M8 and M9 mesh is at the kit's width and spacing limits.
+     - Fixed. The ends' rows stop 60 um from the spine, the spine's edge M6 pairs keep clear
+       of the slices' halo, the top's logic is bounded per row region (4.5 times its placed
+       share, from the top's workload run), and the core's M5 pairs are 0.216 um wide. In
+       the closing run (``make signoff`` at commit f1279cc) the top grid is at 1.848% and
+       1.836% at the slices' pins and at 1.772% and 1.805% at the top's cells, and every
+       slice cell and the total are within 3% at 1.25 times peak (2.723%, 2.707%). The M8
+       and M9 mesh is at the kit's width and spacing limits, so the top grid at the slices'
+       pins keeps only 0.05 points of its share.
      - floorplan IR estimate, routed IR at sign-off
    * - B6
      - A packet of 2,048 beats or more with a full last beat makes the ingress length sum
@@ -328,13 +331,14 @@ was then run, fixed at its cause where it failed, and covered as listed.
        the top's worst point times 1.25, and that point is a top cell, where no slice drop
        adds. Summing the level figures gives 2.44% at peak, 3.05% at 1.25 times peak.
      - high
-     - Fixed in the method, open in the figure. The estimate prints the top grid at each
+     - Fixed. The estimate prints the top grid at each
        slice's M6 pins, the top's cells, and each slice cell as the top grid at its
        slice's pins plus the slice's own estimate at 1.25 times peak, each against its
        limit, and *Tonasket-HSB specification* (IR budget) states where each share applies.
-       Slice cells are at 2.73% and 2.71% at 1.25 times peak. The top's logic is bounded
-       per row region and the spine's edge M6 pairs were restored. The top's cells stay
-       0.04 and 0.08 points over their share (B5).
+       Slice cells are at 2.723% and 2.707% at 1.25 times peak. The top's logic is bounded
+       per row region, the spine's edge M6 pairs were restored and the core's M5 pairs
+       widened, and the top's cells are at 1.772% and 1.805%, within their share (B5,
+       closing run at commit f1279cc).
      - ``make ir-estimate``, ``make cases`` (region and share cases)
    * - R2
      - The 64.8 um spine came from runs on the first outline, with the completion SRAMs

@@ -91,19 +91,19 @@ pin, with the block's own clock delay included, so the chip times its paths to t
 from those views alone.
 
 The clock trees inside the block add these delays from the ``clk`` and ``pclk`` pins to
-the registers (the finished layout's clock reports, release run):
+the registers (the finished layout's clock reports, closing run at commit f1279cc):
 
 ==============================  ==========  ===========================  ===========================
 Registers                       Clock pin   SS, mean (range), ps         FF, mean (range), ps
 ==============================  ==========  ===========================  ===========================
-top, 7,144 registers            ``clk``     372.5 (355.0 to 384.7)       235.4 (225.6 to 253.8)
-slices, 7,111 registers each    ``clk``     378.6 to 384.2               239.7 to 244.7
-APB, 87 registers               ``pclk``    221.9 (212.5 to 226.4)       144.0 (138.1 to 146.2)
+top, 7,144 registers            ``clk``     344.2 (335.1 to 358.5)       213.3 (202.2 to 234.7)
+slices, 7,111 registers each    ``clk``     353.3 to 357.7               218.6 to 223.1
+APB, 87 registers               ``pclk``    183.0 (177.7 to 184.6)       114.4 (111.0 to 116.7)
 ==============================  ==========  ===========================  ===========================
 
-The slices' figures are the top's delay to each slice's clock pin (181.7 to 187.3 ps at SS,
-121.4 to 126.4 ps at FF) plus the slice's own register mean (196.9 and 118.3 ps). The port
-registers lie within 17.5 ps (``clk``) and 7.3 ps (``pclk``) of their mean at SS.
+The slices' figures are the top's delay to each slice's clock pin (156.4 to 160.8 ps at SS,
+100.3 to 104.8 ps at FF) plus the slice's own register mean (196.9 and 118.3 ps). The port
+registers lie within 11.6 ps (``clk``) and 5.2 ps (``pclk``) of their mean at SS.
 
 Resets
 ------
@@ -151,8 +151,8 @@ Bits 18k+17 to 18k of ``scan_in`` and ``scan_out`` belong to slice k (k from 0 t
 ``pclk``. No chain is longer than 500 flops, and no chain mixes clock domains, so the block
 has no lockup latches. A chip that joins a core chain to an APB chain must add a lockup
 latch between them. Every scan flop has only an inverted output, so a chain inverts at
-each flop. The final netlists give each chain's order, and the chains are these (release
-run):
+each flop. The final netlists give each chain's order, and the chains are these (closing
+run, commit f1279cc):
 
 ================  ======  ===========  ========  ================
 ``scan_in`` bits  Chains  Domain       Clock     Flops a chain
@@ -216,8 +216,8 @@ figure to plan the supply for.
 ==========================================  ============  ==============  ====================
 Figure                                      Power         Current a rail  Run
 ==========================================  ============  ==============  ====================
-sign-off, whole block, at peak              73.8 mW       117 mA          release run, top's sign-off
-sign-off, whole block, at 1.25 x peak       92.3 mW       146 mA          scaled from the above
+sign-off, whole block, at peak              73.5 mW       117 mA          closing run, top's sign-off
+sign-off, whole block, at 1.25 x peak       91.9 mW       146 mA          scaled from the above
 floorplan bound, at peak                    about 245 mW  about 390 mA    ``make ir-estimate``
 floorplan bound, at 1.25 x peak             about 306 mW  about 486 mA    ``make ir-estimate``
 ==========================================  ============  ==============  ====================
@@ -226,18 +226,19 @@ Currents are at the SS supply of 0.63 V. Of the 3% IR limit at 1.25 times peak, 
 takes all of it from the feed points down to its cells, so the drop in the package and
 the bumps lies outside it. The two IR reports of the hand-off give these figures at peak:
 
-==============================================  =======  ==============  ==============
-Figure                                          Limit    VDD             VSS
-==============================================  =======  ==============  ==============
-floorplan estimate, top grid at the slices' pins  1.9%     1.850%          1.836%
-floorplan estimate, top's cells                 1.9%     1.944%          1.982%
-floorplan estimate, slice's own                 0.5%     0.330%          0.330%
-routed, sign-off of the top                     1.9%     0.616%          0.681%
-routed, sign-off of the slice                   0.5%     0.176%          0.173%
-==============================================  =======  ==============  ==============
+================================================  =====  ======  ======
+Figure                                            Limit  VDD     VSS
+================================================  =====  ======  ======
+floorplan estimate, top grid at the slices' pins  1.9%   1.848%  1.836%
+floorplan estimate, top's cells                   1.9%   1.772%  1.805%
+floorplan estimate, slice's own                   0.5%   0.330%  0.330%
+routed, sign-off of the top                       1.9%   0.615%  0.681%
+routed, sign-off of the slice                     0.5%   0.176%  0.173%
+================================================  =====  ======  ======
 
-The floorplan estimate's top cells exceed their 1.9% share by up to 0.08 points, which is
-open (see the specification, IR budget). Its total at 1.25 times peak is within 3%.
+Every figure of the floorplan estimate is within its share, and its total at 1.25 times
+peak, 2.723% (VDD) and 2.707% (VSS), is within 3%. All figures are from the closing run,
+``make signoff`` on a clean clone of commit f1279cc.
 
 Hand-off views
 --------------
@@ -283,7 +284,8 @@ both levels' final netlists and parasitics, arc class by arc class (input setup 
 to ``clk`` and ``pclk``, clock to output, the clock pins' insertion delay), within 5 ps,
 and the LEF with the routed DEF (outline, pin names, sides, layers and places). The 5 ps
 is the margin that the top's final repair keeps for the same difference between a view and
-flat timing. The largest difference found while the check was written was 1.97 ps (SS clock to output).
+flat timing. The largest difference in the closing run was 1.56 ps (SS, clock to output), and
+0.59 ps at FF.
 
 What was not checked
 --------------------

@@ -437,15 +437,15 @@ Figure                              ``hsb_slice``    ``hsb_top``      ``hsb_top`
                                     ``clk``          ``clk``          ``pclk``
 ==================================  ===============  ===============  ===============
 registers                           7,111            7,144            87
-insertion delay, register mean      196.9 (118.3)    372.5 (235.4)    221.9 (144.0)
-register skew                       12.4 (13.5)      29.8 (28.2)      13.9 (8.1)
-port registers, farthest from mean  7.4 (7.8)        17.5 (18.4)      7.3 (5.9)
-worst clock pin slew                44.6             45.6             33.8
+insertion delay, register mean      196.9 (118.3)    344.2 (213.3)    183.0 (114.4)
+register skew                       12.4 (13.5)      23.5 (32.5)      6.8 (5.7)
+port registers, farthest from mean  7.4 (7.8)        11.6 (18.6)      5.2 (3.4)
+worst clock pin slew                44.6             41.1             30.1
 ==================================  ===============  ===============  ===============
 
-Times are in ps, from the release run. The slices' ``clk`` pins are reached 185.2 to
-190.8 ps ahead of the top's register mean at SS (108.9 to 114.0 ps at FF), which the slices' own insertion delay
-makes up.
+Times are in ps, from the closing run (``make signoff`` at commit f1279cc). The slices'
+``clk`` pins are reached 183.4 to 187.8 ps ahead of the top's register mean at SS (108.5 to
+113.0 ps at FF), which the slices' own insertion delay makes up.
 
 Resets
 ------
@@ -561,11 +561,11 @@ synchronizers, are bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency`` 
 budgets are set from the registered boundary.
 
 After routing, with extracted parasitics at SS and FF, the slice has 18.3 ps of setup
-slack and 14.6 ps of hold slack, and the top 109.5 ps and 13.8 ps (the finished layouts'
-timing reports, release run). Sign-off gives the slice 20.5 ps and 13.6 ps and the top
-115.8 ps and 14.0 ps, in both modes. Our flat timing across the hierarchy, with each level's final
-netlist and parasitics, gives 39.8 ps of setup slack at SS, inside the slices' walk, and
-13.8 ps of hold slack at FF. Hold inside a slice is the same flat as alone, because the
+slack and 14.6 ps of hold slack, and the top 98.4 ps and 14.2 ps (the finished layouts'
+timing reports, closing run at commit f1279cc). Sign-off gives the slice 20.5 ps and
+13.6 ps and the top 106.4 ps and 13.7 ps, in both modes. Our flat timing across the
+hierarchy, with each level's final netlist and parasitics, gives 39.8 ps of setup slack at
+SS, inside the slices' walk, and 14.2 ps of hold slack at FF. Hold inside a slice is the same flat as alone, because the
 top's tree reaches the four slices' clock pins within 6 ps of each other.
 
 Power
@@ -614,8 +614,8 @@ power from the placed cells and the SRAM figures: 33.9 mW of logic and 21.3 mW o
 the top, and 33.9 mW and 13.6 mW in each slice, about 245 mW in all. At 0.63 V that is
 about 390 mA a rail and 16 mA a bump, and about 2.0 W/mm\ :sup:`2`. These are the
 estimate's bounds, not expected figures. Sign-off's power on the ``workload`` run is
-12.7 mW for a slice and 73.8 mW for the whole block, against 47.5 mW and about 245 mW in
-the estimate.
+12.7 mW for a slice and 73.5 mW for the whole block (closing run), against 47.5 mW and
+about 245 mW in the estimate.
 
 Grid
 ~~~~
@@ -692,30 +692,34 @@ the bounds are kept conservative.
 
 The script prints each part on its own line against its limit, with the worst point and the
 drop along the path to it by layer. Its results on the current grid (``make ir-estimate``,
-release run) are these:
+closing run at commit f1279cc) are these:
 
 =========================================  =======  =======  =======  ======
 Check                                      Limit    VDD      VSS      Result
 =========================================  =======  =======  =======  ======
 slice, its pins to its cells, at peak      0.5%     0.330%   0.330%   pass
-top grid at the slices' pins, at peak      1.9%     1.850%   1.836%   pass
-top grid at the top's cells, at peak       1.9%     1.944%   1.982%   fail
-slice cells, at 1.25 x peak                3.0%     2.725%   2.708%   pass
-worst of every cell, at 1.25 x peak        3.0%     2.725%   2.708%   pass
+top grid at the slices' pins, at peak      1.9%     1.848%   1.836%   pass
+top grid at the top's cells, at peak       1.9%     1.772%   1.805%   pass
+slice cells, at 1.25 x peak                3.0%     2.723%   2.707%   pass
+worst of every cell, at 1.25 x peak        3.0%     2.723%   2.707%   pass
 =========================================  =======  =======  =======  ======
 
-The top's cells miss their share by 0.04 and 0.08 points. The worst points are spine rows at
-(267.3, 120.7) um for VDD and (116.5, 121.0) um for VSS, in the middle of the spine and
-about 50 um from the nearest bump of their rail. On the grid before, the trace of the worst
-top cell's path put 59% of its drop in the M8 and M9 mesh between the bump and the spine,
-which is at the kit's width and spacing limits, and 29% in M5 and its vias. This is the
-third grid that we estimated. With rows in the ends up to the
-die corners the top was at 3.71% (VDD) and 3.66% (VSS). With the ends' rows stopped 60 um
-from the spine it was 2.11% and 2.12%, and the worst top cells drew their current 5 um along
-M5 from the nearest M6 pair, because the slices' halo had cut the pairs along both spine
-edges. The edge pairs now keep clear of the halo, and the top's logic is bounded per row
-region. The miss stays open (*Tonasket-HSB design review*, B5), while every slice cell and
-the total at 1.25 times peak are within 3%.
+Every part is within its share. The top's worst cells are spine rows at (267.3, 120.7) um
+for VDD and (116.5, 121.0) um for VSS, in the middle of the spine and about 50 um from the
+nearest bump of their rail, and the top grid at the slices' pins is 0.05 points inside its
+share. This is the fourth grid that we estimated. With rows in the ends up to the die
+corners the top was at 3.71% (VDD) and 3.66% (VSS). With the ends' rows stopped 60 um from
+the spine it was 2.11% and 2.12%, and the worst top cells drew their current 5 um along M5
+from the nearest M6 pair, because the slices' halo had cut the pairs along both spine
+edges. With the edge pairs clear of the halo and the top's logic bounded per row region, the
+top's cells were at 1.944% and 1.982% with caps of twice the placed share, and 1.975% and
+1.982% with the caps of 4.5 times that the top's workload run requires. The trace of the
+worst top cell's path put 59% of its drop in the M8 and M9 mesh between the bump and the
+spine, which is at the kit's width and spacing limits, and 29% in M5 and its vias. The core's
+M5 pairs were then widened from 0.12 um to 0.216 um, as over the SRAMs, which brought the
+top's cells to 1.772% and 1.805% (*Tonasket-HSB design review*, B5). Global routing after
+the clock tree then left 24 overflowed edges, against 139 before, and setup slack at sign-off
+fell from 115.8 to 106.4 ps.
 
 The whole sign-off runs give routed drops well below these estimates, as required. ``make
 ir-compare`` holds each level's estimate to its routed figure, and ``make ir-picture`` maps

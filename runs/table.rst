@@ -73,7 +73,7 @@ slice  detailed route     +18.3     0         +12.5      n/a       0      n/a
 slice  ECO                +18.3     0         +14.6      n/a       0      8,247
 top    placement          n/a       n/a       n/a        n/a       n/a    67,881
 top    clock tree         +107.7    0         +14.9      n/a       n/a    67,954
-top    global route       +98.0     0         -17.9      172       n/a    n/a
+top    global route       +98.0     0         -17.9      168       n/a    n/a
 top    after hold repair  +102.2    0         +15.0      n/a       n/a    n/a
 top    detailed route     +109.5    0         +5.0       n/a       0      n/a
 top    ECO                +109.5    0         +13.8      n/a       0      69,085
@@ -83,9 +83,38 @@ Hold at global route is before the repair in the same stage. Sign-off of the sam
 gave the slice +20.5 ps and +13.6 ps and the top +115.8 ps and +14.0 ps
 (``signoff_third.rst``). The spine-height trials are in ``spine_height.rst``.
 
+Closing run, commit f1279cc (make signoff, 4 threads), core M5 pairs 0.216 um
+------------------------------------------------------------------------------
+
+Columns as in the release run. The slice's layout inputs did not change, and its figures
+equal the release run's.
+
+=====  =================  ========  ========  =========  ========  =====  ============
+Level  Stage              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+=====  =================  ========  ========  =========  ========  =====  ============
+slice  placement          n/a       n/a       n/a        n/a       n/a    7,855
+slice  clock tree         +15.3     0         +14.8      n/a       n/a    8,164
+slice  global route       +15.3     0         -4.7       8         n/a    n/a
+slice  after hold repair  +15.3     0         +15.0      4         n/a    n/a
+slice  detailed route     +18.3     0         +12.5      n/a       0      n/a
+slice  ECO                +18.3     0         +14.6      n/a       0      8,247
+top    placement          n/a       n/a       n/a        n/a       n/a    67,891
+top    clock tree         +46.5     0         +15.0      n/a       n/a    68,140
+top    global route       +59.0     0         -11.2      31        n/a    n/a
+top    after hold repair  +88.6     0         +15.0      24        n/a    n/a
+top    detailed route     +98.3     0         +4.1       n/a       0      n/a
+top    ECO                +98.4     0         +14.2      n/a       0      69,026
+=====  =================  ========  ========  =========  ========  =====  ============
+
+Hold at global route is before the repair in the same stage (hold TNS -121.4 ps at the top).
+The wider M5 straps left 31 and 24 overflowed gcell edges at the top's global route, against
+168 and 139 in the release run. Sign-off of the same layout gave the slice +20.5 ps and
++13.6 ps and the top +106.4 ps and +13.7 ps (``signoff_fourth.rst``).
+
 Sign-off runs
 -------------
 
 See ``signoff_first.rst`` for the whole runs of both levels on the turned banks and
-``signoff_second.rst`` for those on the upright banks, and ``signoff_third.rst`` for the
-release run, with their excerpts.
+``signoff_second.rst`` for those on the upright banks, ``signoff_third.rst`` for the
+release run of commit 838eb44, and ``signoff_fourth.rst`` for the closing run and the
+release runs of commit f1279cc, with their excerpts.
