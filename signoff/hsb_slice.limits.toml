@@ -26,4 +26,4 @@ macro_mw.fakeram_256x128 = 4.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 14900
+max = 14880

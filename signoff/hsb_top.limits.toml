@@ -68,4 +68,4 @@ min = 333
 
 [[goal]]
 figure = "die_area_um2"
-max = 121300
+max = 117100
