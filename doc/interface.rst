@@ -5,7 +5,8 @@ Tonasket-HSB takes the MAC's receive stream, parses every packet's header stack 
 delivers one 512-bit metadata record per accepted packet, in arrival order, to the
 match-action stage. This document gives what is seen at the ports and in the registers
 of both levels, `hsb_top` and `hsb_slice`. Times are in cycles of `clk` unless a clock
-is named.
+is named. It covers releases 1.0 and 1.1. Release 1.1 adds the ``VXLAN_PORT2`` register
+and its use in the outer pass, and the text marks each place where the two differ.
 
 Top level ports
 ---------------
@@ -159,12 +160,16 @@ Headers and the walk
 The outer pass in the top walks Ethernet, up to two VLAN tags (TPID 0x8100, or
 ``ENGINE.TPID2``), IPv4 or IPv6, and then:
 
-* UDP with destination port ``VXLAN_PORT`` (VXLAN) or ``GENEVE_PORT`` (Geneve), if the
-  tunnel is enabled in ``CTRL``: the walk starts at the tunnel header after UDP;
+* UDP with destination port ``VXLAN_PORT`` or ``VXLAN_PORT2`` (VXLAN) or ``GENEVE_PORT``
+  (Geneve), if the tunnel is enabled in ``CTRL``: the walk starts at the tunnel header
+  after UDP;
 * an IPv6 routing header (Next Header 43, routing type 4) right after the IPv6 header, if
   SRv6 is enabled: the walk starts at the routing header;
 * otherwise the packet is not tunneled, and the walk starts at the outer IP header, so
   the record's inner fields describe the outer L3 and L4 headers.
+
+``VXLAN_PORT2`` is present from release 1.1. In release 1.0 only ``VXLAN_PORT`` marks
+VXLAN. A release 1.1 block with both VXLAN ports equal behaves as release 1.0.
 
 An outer IPv4 header with a nonzero fragment offset ends the outer pass with
 ``FRAGMENT``, ``TUNNEL`` 0 and no walk. An outer header that runs past the stored bytes
@@ -176,11 +181,11 @@ a nonzero fragment offset gives ``FRAGMENT``), or the 40 bytes of IPv6, and then
 8 bytes of UDP when the protocol is 17 and the first 8 bytes of the routing header when
 the Next Header is 43, whatever the ``CTRL`` enables. The outer IP version nibble is not
 checked. ``OUTER_V6`` is set for an outer EtherType of 0x86DD once the stored bytes hold
-Ethernet and its tags, even when the IPv6 header is cut short (``TRUNCATED``). When VXLAN
-and Geneve share a port, VXLAN is taken. In the descriptor, ``TOFF`` is 0 when ``START``
-is 0, ``L3_OFF`` is 14 + 4 x tags for an IP packet and 0 otherwise, and ``L4_OFF`` is set
-only for TCP or UDP after a whole IP header that is not a fragment. A one-beat packet
-with ``tkeep`` all zero has ``STORED`` 0 and status ``TRUNCATED``.
+Ethernet and its tags, even when the IPv6 header is cut short (``TRUNCATED``). When
+either VXLAN port equals ``GENEVE_PORT``, VXLAN is taken. In the descriptor, ``TOFF`` is
+0 when ``START`` is 0, ``L3_OFF`` is 14 + 4 x tags for an IP packet and 0 otherwise, and
+``L4_OFF`` is set only for TCP or UDP after a whole IP header that is not a fragment. A
+one-beat packet with ``tkeep`` all zero has ``STORED`` 0 and status ``TRUNCATED``.
 
 The slice's walk takes one header per step:
 
@@ -265,6 +270,8 @@ Offset   Name                   Access  Reset       Bits
                                                     (5 Hop-by-Hop, 6 Routing, 7 Destination
                                                     Options, 8 Fragment), 9 INNER_VLAN,
                                                     31:16 TPID2
+0x014    ``VXLAN_PORT2``        RW      0x00002118  15:0 UDP port (8472, the Linux VXLAN
+                                                    default), from release 1.1
 0x100    ``RX_PACKETS``         RC      0           packets accepted
 0x104    ``RX_DROP_NOSLOT``     RC      0           packets dropped for lack of a slot
 0x108    ``RX_DROP_DISABLED``   RC      0           packets dropped while RX_ENABLE is 0
@@ -287,11 +294,13 @@ beat, and ``RX_MAC_ERRORS`` accepted packets only. The ``ST_*`` counters count e
 record, those with an outer-pass status included. Events reach the counters 1 to 3
 cycles after the port activity, and an event in the cycle of a clearing write is lost.
 A write to ``ID`` is ignored without an error, and an unaligned address gives
-``apb_pslverr``. Slot allocation and record grants both start at slice 0 after reset.
+``apb_pslverr``. In release 1.0 offset 0x014 is not decoded, so an access to it
+completes with ``apb_pslverr`` high and no effect. Slot allocation and record grants both
+start at slice 0 after reset.
 
-RC: read-only, cleared by a write. A change to ``CTRL``, the ports or ``ENGINE`` applies
-to packets whose first beat comes at least 8 cycles after the write completes on the
-core side. Packets already in the block may be parsed with the old or the new value.
+RC: read-only, cleared by a write. A change to an RW register applies to packets whose
+first beat comes at least 8 cycles after the write completes on the core side. Packets
+already in the block may be parsed with the old or the new value.
 
 APB access
 ~~~~~~~~~~
