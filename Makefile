@@ -35,11 +35,11 @@ TOP_RTL := $(call rtl_closure,$(wildcard rtl/$(TOP).v),rtl/$(SLICE).v)
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of its input files and the words of its command. The
 # stamp is rewritten only when that text changes, so a stage is redone on a change of content, never of
-# dates alone.
+# dates alone. The new text goes to a file of the shell's own, since make signoff runs makes side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) /dev/null; printf '%s\n' '$(subst ','\'',$(2))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ sha256sum $(1) /dev/null; printf '%s\n' '$(subst ','\'',$(2))'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 # SLICE SYNTHESIS
@@ -160,20 +160,21 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(KIT)/l
 KIT_GDS := $(foreach flavor,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 final_files = $(foreach suffix,def v spef sdc,$(BUILD)/$(1)/final/$(1).$(suffix))
 
-# $(1) level, $(2) folder, $(3) netlist, $(4) more variables, $(5) macro LEFs, $(6) block GDS files
+# $(1) level, $(2) folder, $(3) netlist, $(4) more variables, $(5) macro LEFs, $(6) block GDS files,
+# $(7) final folder if not the level's own
 define final_rule
-$(BUILD)/$(1)/final/finish.sha: $(2)/11_eco.odb FORCE | tools-versions
-	$$(call stamp,$(2)/11_eco.odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON) flow/settings_$(1).tcl $(call level_sdc,$(1)),$$(call layout_stage,$(1),$(2),$(3),flow/finish.tcl,FINAL_DIR=$(BUILD)/$(1)/final $(4)))
+$(or $(7),$(BUILD)/$(1)/final)/finish.sha: $(2)/11_eco.odb FORCE | tools-versions
+	$$(call stamp,$(2)/11_eco.odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON) flow/settings_$(1).tcl $(call level_sdc,$(1)),$$(call layout_stage,$(1),$(2),$(3),flow/finish.tcl,FINAL_DIR=$(or $(7),$(BUILD)/$(1)/final) $(4)))
 
-$(call final_files,$(1)) &: $(BUILD)/$(1)/final/finish.sha
+$(foreach suffix,def v spef sdc,$(or $(7),$(BUILD)/$(1)/final)/$(1).$(suffix)) &: $(or $(7),$(BUILD)/$(1)/final)/finish.sha
 	@echo "final layout of $(1): $(2)/finish.log"
-	@$$(call layout_stage,$(1),$(2),$(3),flow/finish.tcl,FINAL_DIR=$(BUILD)/$(1)/final $(4))
+	@$$(call layout_stage,$(1),$(2),$(3),flow/finish.tcl,FINAL_DIR=$(or $(7),$(BUILD)/$(1)/final) $(4))
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $(6)
+$(or $(7),$(BUILD)/$(1)/final)/$(1).gds: $(or $(7),$(BUILD)/$(1)/final)/$(1).def flow/gds.py $(6)
 	@echo "GDS of $(1): $$@"
 	@$(PYTHON_EXE) flow/gds.py $$< $$@.partial --top $(1) --tech $(KIT)/KLayout/asap7.lyt \
-	  --lef $(KIT_LEFS) $(5) --cells $(KIT_GDS) $(if $(6),--blocks $(6)) > $(BUILD)/$(1)/final/gds.log 2>&1 \
-	  || { tail -5 $(BUILD)/$(1)/final/gds.log; exit 1; }
+	  --lef $(KIT_LEFS) $(5) --cells $(KIT_GDS) $(if $(6),--blocks $(6)) > $(or $(7),$(BUILD)/$(1)/final)/gds.log 2>&1 \
+	  || { tail -5 $(or $(7),$(BUILD)/$(1)/final)/gds.log; exit 1; }
 	@mv $$@.partial $$@
 endef
 
@@ -197,6 +198,86 @@ $(SLICE_ROUTED_VIEWS)/$(SLICE)_%.lib: $(SLICE_ROUTED_VIEWS)/%.sha
 	@echo "timing view of $(SLICE) at $*: $(SLICE_LAYOUT)/views.log"
 	@$(call slice_view_words,$*)
 
+# ECO OF RELEASE 1.1
+# Release 1.1 adds VXLAN_PORT2 by a functional ECO on the routed top of release 1.0, which the rules above
+# still build. The frozen RTL, bench and model are copied under build/ and patched there, never in place.
+# The patched RTL is synthesized as the reference for equivalence, and the ECO script edits a copy of
+# the routed database.
+ECO := vxlan_port2
+ECO_NAME := $(TOP)_$(ECO)
+ECO_FOLDER := eco/$(ECO)
+ECO_BUILD := $(BUILD)/eco/$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(ECO_FOLDER)/rtl.patch $(ECO_FOLDER)/bench.patch
+ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.sh tb/sram/*.v tb/cells/*.v model/*.sv))
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+.PHONY: eco-source eco-synth eco-layout eco-finish
+
+$(ECO_SOURCE)/patched.sha: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),patch -p1)
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE)/patched.sha
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model
+	@cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	@echo "patched sources of $(ECO): $(ECO_SOURCE)"
+	@touch $@
+
+eco-source: $(ECO_SOURCE)/patched
+
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_SYNTH_WORDS = $(call synthesize,$(TOP),$(ECO_SYNTH),$(TOP_SDC),$(ECO_RTL),$(TOP_SYNTH_MORE))
+
+$(ECO_SYNTH)/inputs.sha: $(ECO_SOURCE)/patched FORCE | tools-versions
+	$(call stamp,$(ECO_RTL) $(TOP_SDC_ALL) $(SLICE_VIEW) tools/synth.tcl,$(ECO_SYNTH_WORDS))
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha
+	@echo "synthesis of $(TOP) with $(ECO): $(ECO_SYNTH)/synth.log"
+	@$(ECO_SYNTH_WORDS)
+
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+
+# The ECO starts from the routed and repaired top of release 1.0 and its chain report, and writes its
+# database as 11_eco, so that the final stage goes on from it as from any layout.
+ECO_LAYOUT := $(ECO_BUILD)/pnr
+ECO_SCRIPT := $(ECO_FOLDER)/eco.tcl
+ECO_START := $(TOP_LAYOUT)/11_eco.odb $(TOP_LAYOUT)/reports/scan_chains.txt
+ECO_WORDS = $(call layout_stage,$(TOP),$(ECO_LAYOUT),$(ECO_SYNTH)/$(TOP).v,$(ECO_SCRIPT),$(TOP_LAYOUT_MORE) \
+	START_DB=$(TOP_LAYOUT)/11_eco.odb START_CHAINS=$(TOP_LAYOUT)/reports/scan_chains.txt)
+
+$(ECO_LAYOUT)/11_eco.sha: $(ECO_START) FORCE | tools-versions
+	$(call stamp,$(ECO_START) $(ECO_SCRIPT) $(FLOW_COMMON) flow/settings_$(TOP).tcl $(TOP_SDC_ALL) $(SLICE_HANDOFF_VIEWS),$(ECO_WORDS))
+
+$(ECO_LAYOUT)/11_eco.odb: $(ECO_LAYOUT)/11_eco.sha
+	@echo "layout of $(TOP) with $(ECO): $(ECO_LAYOUT)/eco.log"
+	@$(ECO_WORDS)
+
+eco-layout: $(ECO_LAYOUT)/11_eco.odb
+
+$(eval $(call final_rule,$(TOP),$(ECO_LAYOUT),$(ECO_SYNTH)/$(TOP).v,$(TOP_LAYOUT_MORE),$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT)/lef/$(name).lef) $(SLICE_ROUTED_VIEWS)/$(SLICE).lef,$(BUILD)/$(SLICE)/final/$(SLICE).gds,$(ECO_BUILD)/final))
+eco-finish: $(ECO_BUILD)/final/$(TOP).gds
+
+# RELEASE
+# The hand-off and the top's own checks read the release that RELEASE names: 1.1, the default, is the
+# ECO's database and 1.0 the frozen top. Each release keeps their results in a folder of its own.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_LAYOUT := $(TOP_LAYOUT)
+RELEASE_FINAL := $(BUILD)/$(TOP)/final
+RELEASE_SYNTH := $(TOP_SYNTH)/$(TOP).v
+RELEASE_SIGNOFF := $(BUILD)/signoff/$(TOP)
+RELEASE_PLACED := $(TOP_LAYOUT)/6_place.def
+else ifeq ($(RELEASE),1.1)
+RELEASE_LAYOUT := $(ECO_LAYOUT)
+RELEASE_FINAL := $(ECO_BUILD)/final
+RELEASE_SYNTH := $(ECO_SYNTH)/$(TOP).v
+RELEASE_SIGNOFF := $(BUILD)/signoff/$(ECO_NAME)
+RELEASE_PLACED := $(ECO_BUILD)/final/$(TOP).def
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+RELEASE_BUILD := $(BUILD)/release-$(RELEASE)
+
 # HAND-OFF
 # Everything that chip integration takes, in one folder with a manifest. Each view comes from the routed
 # top in an OpenROAD session of its own, in a folder of its own that links to the top's database: the
@@ -204,24 +285,24 @@ $(SLICE_ROUTED_VIEWS)/$(SLICE)_%.lib: $(SLICE_ROUTED_VIEWS)/%.sha
 # as timed. The timing views are handed over once a corner where both modes give the same arcs, else
 # once a corner and mode. The IR reports come last, from make ir-estimate and from the top's whole
 # sign-off run. Those runs are not started here, and the hand-off fails without their reports.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/$(TOP)/handoff
+HANDOFF := $(RELEASE_BUILD)/handoff
+HANDOFF_WORK := $(RELEASE_BUILD)/handoff_work
 HANDOFF_VIEWS_DIR := $(HANDOFF_WORK)/views
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS_DIR)/$(TOP)_$(corner)_$(mode).lib))
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP).$(mode).sdc)
 HANDOFF_VIEWS_SDC := constraints/$(TOP)_views.func.sdc constraints/$(TOP)_views.shift.sdc
-HANDOFF_ROUTED := $(TOP_LAYOUT)/11_eco.odb $(FLOW_COMMON) flow/settings_$(TOP).tcl $(TOP_SDC_ALL) $(SLICE_HANDOFF_VIEWS)
-HANDOFF_COPIES := $(BUILD)/$(TOP)/final/$(TOP).gds $(foreach level,$(TOP) $(SLICE),$(foreach suffix,v spef,$(BUILD)/$(level)/final/$(level).$(suffix)))
-IR_ROUTED := $(BUILD)/signoff/$(TOP)
+HANDOFF_ROUTED := $(RELEASE_LAYOUT)/11_eco.odb $(FLOW_COMMON) flow/settings_$(TOP).tcl $(TOP_SDC_ALL) $(SLICE_HANDOFF_VIEWS)
+HANDOFF_COPIES := $(foreach suffix,gds v spef,$(RELEASE_FINAL)/$(TOP).$(suffix)) $(foreach suffix,v spef,$(BUILD)/$(SLICE)/final/$(SLICE).$(suffix))
+IR_ROUTED := $(RELEASE_SIGNOFF)
 IR_PICTURE := runs/pictures/$(TOP)_ir.png
 
 # $(1) session folder under HANDOFF_WORK, $(2) script, $(3) more variables
 handoff_session = mkdir -p $(HANDOFF_WORK)/$(1)/reports \
-	&& ln -sf $(abspath $(TOP_LAYOUT))/11_eco.odb $(abspath $(TOP_LAYOUT))/11_eco.spef $(HANDOFF_WORK)/$(1)/ \
+	&& ln -sf $(abspath $(RELEASE_LAYOUT))/11_eco.odb $(abspath $(RELEASE_LAYOUT))/11_eco.spef $(HANDOFF_WORK)/$(1)/ \
 	&& ln -sf $(abspath $(TOP_LAYOUT))/reports/bumps.txt $(HANDOFF_WORK)/$(1)/reports/ \
-	&& $(call layout_stage,$(TOP),$(HANDOFF_WORK)/$(1),$(TOP_SYNTH)/$(TOP).v,$(2),$(TOP_LAYOUT_MORE) $(3))
+	&& $(call layout_stage,$(TOP),$(HANDOFF_WORK)/$(1),$(RELEASE_SYNTH),$(2),$(TOP_LAYOUT_MORE) $(3))
 
 .PHONY: handoff-views abstract-check cases-abstract
 handoff_lef_words = $(call handoff_session,lef,flow/handoff_lef.tcl,HANDOFF_DIR=$(HANDOFF))
@@ -233,13 +314,13 @@ handoff_sdc_words = $(call handoff_session,sdc_$(1),flow/handoff_sdc.tcl,HANDOFF
 
 .SECONDARY: $(HANDOFF_WORK)/lef.sha $(foreach run,$(notdir $(HANDOFF_LIBS:.lib=)),$(HANDOFF_WORK)/$(run:$(TOP)_%=lib_%).sha) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sha)
-$(HANDOFF_WORK)/lef.sha: $(TOP_LAYOUT)/11_eco.odb FORCE | tools-versions
+$(HANDOFF_WORK)/lef.sha: $(RELEASE_LAYOUT)/11_eco.odb FORCE | tools-versions
 	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_lef.tcl,$(handoff_lef_words))
 
-$(HANDOFF_WORK)/lib_%.sha: $(TOP_LAYOUT)/11_eco.odb FORCE | tools-versions
+$(HANDOFF_WORK)/lib_%.sha: $(RELEASE_LAYOUT)/11_eco.odb FORCE | tools-versions
 	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_lib.tcl $(HANDOFF_VIEWS_SDC),$(call handoff_lib_words,$*))
 
-$(HANDOFF_WORK)/sdc_%.sha: $(TOP_LAYOUT)/11_eco.odb FORCE | tools-versions
+$(HANDOFF_WORK)/sdc_%.sha: $(RELEASE_LAYOUT)/11_eco.odb FORCE | tools-versions
 	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_sdc.tcl,$(call handoff_sdc_words,$*))
 
 $(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/lef.sha
@@ -255,7 +336,7 @@ $(HANDOFF)/$(TOP).%.sdc: $(HANDOFF_WORK)/sdc_%.sha
 	@$(call handoff_sdc_words,$*)
 
 # The plan is read from the routed DEF, and the IR runs' feed points must lie on its straps.
-$(HANDOFF)/$(TOP).bump_plan.rst: $(BUILD)/$(TOP)/final/$(TOP).def signoff/$(TOP).bumps.toml scripts/bump_plan.py scripts/bump_sources.py
+$(HANDOFF)/$(TOP).bump_plan.rst: $(RELEASE_FINAL)/$(TOP).def signoff/$(TOP).bumps.toml scripts/bump_plan.py scripts/bump_sources.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/bump_plan.py --def $< --sources signoff/$(TOP).bumps.toml \
 	  --csv $(HANDOFF)/$(TOP).bump_plan.csv --rst $@
@@ -276,14 +357,14 @@ handoff: handoff-views
 # ABSTRACT CHECK
 # The top's timing views at SS and FF in both modes against the flat design, characterized in the same
 # way from both levels' final netlists and parasitics, and the abstract against the routed DEF.
-ABSTRACT_CHECK := $(BUILD)/abstract_check
+ABSTRACT_CHECK := $(RELEASE_BUILD)/abstract_check
 ABSTRACT_RUNS := ss_func ss_shift ff_func ff_shift
 
 # $(1) corner, $(2) mode
 abstract_flat = mkdir -p $(ABSTRACT_CHECK) && env PLATFORM_DIR=$(KIT) CORNER=$(1) MODE=$(2) \
 	VIEWS_SDC=constraints/$(TOP)_views.$(2).sdc FLAT_LIB=$(ABSTRACT_CHECK)/flat_$(1)_$(2).lib \
-	TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v \
-	TOP_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
+	TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v \
+	TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
 	$(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(ABSTRACT_CHECK)/flat_$(1)_$(2).log scripts/abstract_check.tcl \
 	> /dev/null || { tail -5 $(ABSTRACT_CHECK)/flat_$(1)_$(2).log; exit 1; }
 
@@ -292,14 +373,14 @@ $(ABSTRACT_CHECK)/flat_%.lib: $(FLAT_FINALS) scripts/abstract_check.tcl flow/lib
 	@$(call abstract_flat,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
 
 abstract-check: $(foreach run,$(ABSTRACT_RUNS),$(ABSTRACT_CHECK)/flat_$(run).lib $(HANDOFF_VIEWS_DIR)/$(TOP)_$(run).lib) \
-  $(HANDOFF)/$(TOP).lef $(BUILD)/$(TOP)/final/$(TOP).def
+  $(HANDOFF)/$(TOP).lef $(RELEASE_FINAL)/$(TOP).def
 	@status=0; \
 	for run in $(ABSTRACT_RUNS); do \
 	  python3 scripts/abstract_check.py timing --view $(HANDOFF_VIEWS_DIR)/$(TOP)_$$run.lib --flat $(ABSTRACT_CHECK)/flat_$$run.lib \
 	    --report $(ABSTRACT_CHECK)/$$run.txt > /dev/null || status=1; \
 	  tail -1 $(ABSTRACT_CHECK)/$$run.txt; \
 	done; \
-	python3 scripts/abstract_check.py lef --lef $(HANDOFF)/$(TOP).lef --def $(BUILD)/$(TOP)/final/$(TOP).def \
+	python3 scripts/abstract_check.py lef --lef $(HANDOFF)/$(TOP).lef --def $(RELEASE_FINAL)/$(TOP).def \
 	  --report $(ABSTRACT_CHECK)/lef.txt > /dev/null || status=1; \
 	tail -1 $(ABSTRACT_CHECK)/lef.txt; \
 	exit $$status
@@ -308,16 +389,16 @@ abstract-check: $(foreach run,$(ABSTRACT_RUNS),$(ABSTRACT_CHECK)/flat_$(run).lib
 # feed points with one off its strap.
 ABSTRACT_CASES := $(BUILD)/cases/abstract_check
 cases-abstract: $(ABSTRACT_CHECK)/flat_ss_func.lib $(HANDOFF_VIEWS_DIR)/$(TOP)_ss_func.lib $(HANDOFF)/$(TOP).lef \
-  $(BUILD)/$(TOP)/final/$(TOP).def
+  $(RELEASE_FINAL)/$(TOP).def
 	tests/cases/abstract_check/bad_inputs.sh $(ABSTRACT_CASES) $(HANDOFF_VIEWS_DIR)/$(TOP)_ss_func.lib $(HANDOFF)/$(TOP).lef \
 	  signoff/$(TOP).bumps.toml
 	python3 scripts/abstract_check.py timing --view $(ABSTRACT_CASES)/one_arc.lib --flat $(ABSTRACT_CHECK)/flat_ss_func.lib \
 	  > $(ABSTRACT_CASES)/one_arc.txt; test $$? -eq 1
 	grep "^FAIL input setup to clk: rx_axis_tdata\[0\] differs by -" $(ABSTRACT_CASES)/one_arc.txt
-	python3 scripts/abstract_check.py lef --lef $(ABSTRACT_CASES)/one_pin.lef --def $(BUILD)/$(TOP)/final/$(TOP).def \
+	python3 scripts/abstract_check.py lef --lef $(ABSTRACT_CASES)/one_pin.lef --def $(RELEASE_FINAL)/$(TOP).def \
 	  > $(ABSTRACT_CASES)/one_pin.txt; test $$? -eq 1
 	grep "^FAIL pin place: 1 pins differ, md_valid (moved 0.192 um)" $(ABSTRACT_CASES)/one_pin.txt
-	python3 scripts/bump_plan.py --def $(BUILD)/$(TOP)/final/$(TOP).def --sources $(ABSTRACT_CASES)/one_point.toml \
+	python3 scripts/bump_plan.py --def $(RELEASE_FINAL)/$(TOP).def --sources $(ABSTRACT_CASES)/one_point.toml \
 	  --csv $(ABSTRACT_CASES)/one_point.csv --rst $(ABSTRACT_CASES)/one_point.rst > $(ABSTRACT_CASES)/one_point.txt; test $$? -eq 1
 	grep "^bump plan: VDD: 1 points of .* are not on this layout's straps" $(ABSTRACT_CASES)/one_point.txt
 
@@ -341,7 +422,7 @@ sim:
 # Both levels from an all-unknown start on the RTL, and on the synthesized netlists
 FOURSTATE := $(BUILD)/fourstate
 SLICE_FINAL := $(BUILD)/$(SLICE)/final/$(SLICE).v
-TOP_FINAL := $(BUILD)/$(TOP)/final/$(TOP).v
+TOP_FINAL := $(RELEASE_FINAL)/$(TOP).v
 .PHONY: fourstate-final scan-flush cases-scan
 fourstate:
 	scripts/fourstate.sh rtl $(FOURSTATE)/rtl -- $(call four_state,$(FOURSTATE)/rtl/files.f,hsb_reset_x_tb,1,)
@@ -352,17 +433,17 @@ fourstate-netlist: synth-slice synth-top
 
 # The same on the final netlists, with their clock trees, scan chains and physical-only cells
 fourstate-final: $(SLICE_FINAL) $(TOP_FINAL)
-	scripts/fourstate.sh netlist $(FOURSTATE)/final $(SLICE_FINAL) $(TOP_FINAL) -- \
-	  $(call four_state,$(FOURSTATE)/final/files.f,hsb_reset_x_tb,1,-nospecify --threads $(THREADS))
+	scripts/fourstate.sh netlist $(RELEASE_BUILD)/fourstate $(SLICE_FINAL) $(TOP_FINAL) -- \
+	  $(call four_state,$(RELEASE_BUILD)/fourstate/files.f,hsb_reset_x_tb,1,-nospecify --threads $(THREADS))
 
 # SCAN FLUSH
 # A pattern through every chain of each final netlist in shift mode. The chain counts are the
 # plan's, and the stitch reports give each chain's length and order.
-SCAN_FLUSH := $(BUILD)/scan_flush
+SCAN_FLUSH := $(RELEASE_BUILD)/scan_flush
 SLICE_CHAINS := 18
 TOP_CHAINS := 92
 SLICE_STITCH := $(SLICE_LAYOUT)/reports/scan_chains.txt
-TOP_STITCH := $(TOP_LAYOUT)/reports/scan_chains.txt
+TOP_STITCH := $(RELEASE_LAYOUT)/reports/scan_chains.txt
 
 scan-flush: $(SLICE_FINAL) $(TOP_FINAL)
 	scripts/scan_flush.sh slice $(SCAN_FLUSH)/slice $(SLICE_CHAINS) $(SLICE_FINAL) $(SLICE_STITCH) -- \
@@ -400,10 +481,13 @@ cases-integrity: place-slice
 	grep -q "FAIL timing checks" $(INTEGRITY_CASES)/no_clock/integrity.log
 
 # FLOORPLAN AND SCAN TARGETS
-targets: place-slice place-top views-slice $(BUILD)/$(SLICE)/final/$(SLICE).def
+# The ECO's placement is judged on its final DEF, since it is never placed on its own.
+$(TOP_LAYOUT)/6_place.def: $(TOP_LAYOUT)/6_place.odb ;
+
+targets: place-slice $(RELEASE_PLACED) views-slice $(BUILD)/$(SLICE)/final/$(SLICE).def
 	python3 scripts/check_targets.py --level slice --def $(SLICE_LAYOUT)/6_place.def --settings flow/settings_$(SLICE).tcl \
 	  --routed-def $(BUILD)/$(SLICE)/final/$(SLICE).def
-	python3 scripts/check_targets.py --level top --def $(TOP_LAYOUT)/6_place.def --settings flow/settings_$(TOP).tcl \
+	python3 scripts/check_targets.py --level top --def $(RELEASE_PLACED) --settings flow/settings_$(TOP).tcl \
 	  --lef $(SLICE_ROUTED_VIEWS)/$(SLICE).lef
 
 targets-slice: place-slice
@@ -428,11 +512,11 @@ bumps: place-top
 # PICTURES
 # Pictures of both finished levels for the README and the run records, at 0.25 um a pixel. The
 # congestion maps and the top's grid are left in build/ only, since they run to megabytes.
-pictures: finish-slice finish-top
+pictures: finish-slice $(RELEASE_FINAL)/$(TOP).gds
 	mkdir -p runs/pictures
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(BUILD)/$(SLICE)/final/$(SLICE).def \
 	  PICTURE_PREFIX=runs/pictures/$(SLICE) openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/pictures.log 2>&1
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(RELEASE_FINAL)/$(TOP).def \
 	  SLICE_LEF=$(BUILD)/$(SLICE)/views/$(SLICE).lef PICTURE_PREFIX=runs/pictures/$(TOP) \
 	  openroad -no_splash -no_init -exit flow/picture.tcl >> $(BUILD)/pictures.log 2>&1
 	rm -f runs/pictures/*_congestion.png runs/pictures/$(TOP)_grid.png
@@ -441,12 +525,12 @@ pictures: finish-slice finish-top
 # Both levels' final netlists and parasitics, the slices as real modules, in one session for each corner
 # and mode. The slice's own final report is what the timing inside each copy is compared with.
 .PHONY: flat-timing cases-flat
-FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_TIMING := $(RELEASE_BUILD)/flat_timing
 FLAT_RUNS := ss_func ss_shift ff_func ff_shift
-FLAT_FINALS := $(call final_files,$(SLICE)) $(call final_files,$(TOP))
+FLAT_FINALS := $(call final_files,$(SLICE)) $(foreach suffix,def v spef sdc,$(RELEASE_FINAL)/$(TOP).$(suffix))
 SLICE_FINISH_TIMING := $(SLICE_LAYOUT)/reports/finish_timing.txt
-flat_files = SDC_FILE=constraints/$(TOP).$(1).sdc TOP_NETLIST=$(BUILD)/$(TOP)/final/$(TOP).v \
-  SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v TOP_SPEF=$(BUILD)/$(TOP)/final/$(TOP).spef \
+flat_files = SDC_FILE=constraints/$(TOP).$(1).sdc TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v \
+  SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef \
   SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef SLICE_TIMING=$(SLICE_FINISH_TIMING)
 flat_words = $(call flat_timing,$(firstword $(subst _, ,$(1))),$(lastword $(subst _, ,$(1))),$(FLAT_TIMING),$(call flat_files,$(lastword $(subst _, ,$(1)))))
 
@@ -465,7 +549,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING)/$(run).pass)
 # The same run must fail on a top without its last slice and on slice parasitics cut short.
 FLAT_CASES := $(BUILD)/cases/flat_timing
 cases-flat: $(FLAT_FINALS)
-	tests/cases/flat_timing/bad_inputs.sh $(FLAT_CASES) $(BUILD)/$(TOP)/final/$(TOP).v $(BUILD)/$(SLICE)/final/$(SLICE).spef
+	tests/cases/flat_timing/bad_inputs.sh $(FLAT_CASES) $(RELEASE_FINAL)/$(TOP).v $(BUILD)/$(SLICE)/final/$(SLICE).spef
 	! ( $(call flat_timing,ss,func,$(FLAT_CASES)/no_slice3,$(call flat_files,func) TOP_NETLIST=$(FLAT_CASES)/no_slice3.v) )
 	grep -q "ERROR no instance u_slice3 in $(TOP)" $(FLAT_CASES)/no_slice3/ss_func.txt
 	! ( $(call flat_timing,ss,func,$(FLAT_CASES)/cut_short,$(call flat_files,func) SLICE_SPEF=$(FLAT_CASES)/cut_short.spef) )
@@ -474,12 +558,16 @@ cases-flat: $(FLAT_FINALS)
 # SIGN-OFF, FUNCTION
 # Lock, design, bench, coverage and mutants at both levels. Coverage joined with the RTL freeze.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: signoff-function-slice signoff-function-top
-signoff-function: signoff-function-slice signoff-function-top
+.PHONY: signoff-function-slice signoff-function-top signoff-function-eco
+signoff-function: signoff-function-slice signoff-function-top signoff-function-eco
 signoff-function-slice:
 	signoff run signoff/$(SLICE).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$(SLICE).function
 signoff-function-top:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$(TOP).function
+
+# The ECO's patched RTL and bench, in CI without coverage and mutants, which its whole sign-off runs
+signoff-function-eco: eco-source
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(ECO_NAME).function
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed slice, and the constraints of the top on its synthesized netlist
@@ -493,45 +581,69 @@ early: place-slice synth-top
 .PHONY: ir-compare ir-picture
 ir-compare:
 	python3 scripts/ir_compare.py --level slice --estimate $(IR_REPORTS)/hsb_slice.txt --report $(BUILD)/signoff/$(SLICE)/report.json
-	python3 scripts/ir_compare.py --level top --estimate $(IR_REPORTS)/hsb_top.txt --report $(BUILD)/signoff/$(TOP)/report.json
+	python3 scripts/ir_compare.py --level top --estimate $(IR_REPORTS)/hsb_top.txt --report $(RELEASE_SIGNOFF)/report.json
 
 ir-picture:
 	mkdir -p runs/pictures
 	python3 scripts/ir_picture.py --block $(SLICE) --table $(IR_REPORTS)/worst_points.txt \
 	  --level $(SLICE) slice $(BUILD)/signoff/$(SLICE) $(IR_REPORTS)/hsb_slice.txt runs/pictures/$(SLICE)_ir.png \
-	  --level $(TOP) top $(BUILD)/signoff/$(TOP) $(IR_REPORTS)/hsb_top.txt runs/pictures/$(TOP)_ir.png
+	  --level $(TOP) top $(RELEASE_SIGNOFF) $(IR_REPORTS)/hsb_top.txt runs/pictures/$(TOP)_ir.png
 
 # SIGN-OFF
-# The sign-off command on the slice and then the top, since the top's check reads the slice's
-# report, and then our own checks of what it does not measure. Every step runs even after one
-# fails, and the target fails if any did.
-OWN_CHECKS := flat-timing scan-flush fourstate-final targets ir-estimate ir-compare ir-picture abstract-check
+# Release 1.0 and release 1.1 from one clean checkout. The preflight stops the run before any build
+# when a command or module is missing. Both releases' layouts and views are built first, then the slice
+# is signed off, since both tops' checks read its report, while our own checks that need only the final
+# files run beside it. The two tops are signed off side by side (six jobs each), and the checks that
+# read their reports come last. Every step runs even after one fails, and the target fails if any did.
+RELEASES := 1.0 1.1
+FILE_CHECKS := flat-timing scan-flush fourstate-final targets abstract-check
+REPORT_CHECKS := ir-compare handoff
 SIGNOFF_JOBS := 6
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+.PHONY: preflight handoff-1.0
+preflight: tools-versions
+	@scripts/preflight.sh
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff RELEASE=1.0
+
 # The floorplan IR estimate reads only the grid and the placement, and runs on one core for about half
 # an hour, so it runs beside the sign-off runs and its log is printed when it ends.
 IR_ESTIMATE_LOG := $(BUILD)/ir_estimate.log
-signoff: handoff-views
-	@status=0; mkdir -p $(BUILD); \
+signoff: preflight
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	for release in $(RELEASES); do \
+	  $(MAKE) --no-print-directory handoff-views RELEASE=$$release || exit 1; done; \
 	$(MAKE) --no-print-directory ir-estimate > $(IR_ESTIMATE_LOG) 2>&1 & estimate=$$!; \
+	{ for release in $(RELEASES); do for check in $(FILE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check RELEASE=$$release || echo "$$check (release $$release) FAILED"; \
+	  done; done; } > $(SIGNOFF_LOGS)/file_checks.log 2>&1 & files=$$!; \
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & top=$$!; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 & eco=$$!; \
+	wait $$top || status=1; cat $(SIGNOFF_LOGS)/$(TOP).log; \
+	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
+	wait $$files; cat $(SIGNOFF_LOGS)/file_checks.log; \
+	grep -q "FAILED$$" $(SIGNOFF_LOGS)/file_checks.log && status=1; \
 	wait $$estimate; estimated=$$?; cat $(IR_ESTIMATE_LOG); \
 	[ $$estimated -eq 0 ] || { echo "ir-estimate FAILED"; status=1; }; \
-	for check in $(filter-out ir-estimate,$(OWN_CHECKS)) handoff; do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
+	for release in $(RELEASES); do for check in $(REPORT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RELEASE=$$release || { echo "$$check (release $$release) FAILED"; status=1; }; \
+	done; done; \
+	$(MAKE) --no-print-directory ir-picture || { echo "ir-picture FAILED"; status=1; }; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The function checks need only the sources and run beside the flow's steps, which run in order.
 CI_FLOW_STEPS := sim fourstate cases synth-slice equiv-slice place-slice integrity-slice cases-integrity \
   route-slice equiv-slice-placed targets-slice synth-top early
-CI_STEPS := signoff-function-slice signoff-function-top ci-flow
+CI_STEPS := signoff-function-slice signoff-function-top signoff-function-eco ci-flow
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) -j1 $(CI_FLOW_STEPS)
 ci:
 	$(MAKE) -j3 --output-sync=target $(CI_STEPS)
-	@echo "$(words $(CI_FLOW_STEPS) signoff-function-slice signoff-function-top) passed, 0 failed"
+	@echo "$(words $(CI_FLOW_STEPS) $(filter-out ci-flow,$(CI_STEPS))) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP)
