@@ -765,3 +765,64 @@ The RTL of both levels is frozen at commit 17801f3, the last change to ``rtl/``.
 freeze on, an RTL change needs a reason from a report, a review finding or a failing test,
 and its commit names it. CI then also runs coverage and mutants at both levels
 (``make signoff-function``).
+
+ECOs
+----
+
+Once a release is handed off its layout is frozen, and a later change of function comes as
+an ECO on the routed top. The RTL, constraints and layout scripts of the frozen release stay
+as they are, so that ``make`` still rebuilds its database and ``make signoff`` still signs
+it off. Each ECO has a folder under ``eco/`` with the following:
+
+* ``rtl.patch``, the change to the frozen RTL, and ``bench.patch``, the change to the
+  reference model and the testbench. ``make eco-source`` applies both to a copy in
+  ``build/eco/NAME/source/``, never in place. The patched bench adds directed cases for the
+  change to existing runs, because the sign-off command takes at most twelve bench runs.
+* ``eco.tcl``, the ECO itself: a script on a link to the routed top of the frozen release.
+  It finds the existing registers, nets and gates by query (registers by their RTL names,
+  gates by what they read), adds the new cells and connects them, places each new cell at
+  the mean place of the cells that it shares a net with and legalizes only the new cells
+  with every other cell locked. It stitches new flops into the nearest core-domain chain,
+  removes the wires of every net whose pins changed, and routes again. Setup and hold are
+  repaired on the extracted wires only where either misses the ECO margins of
+  ``flow/settings_hsb_top.tcl``. It refills, reconnects the supplies and writes the database
+  as ``11_eco``, from which ``flow/finish.tcl`` writes the DEF, netlist, parasitics and
+  constraints, and the GDS is streamed as for any layout.
+
+The patched RTL is synthesized with the project's synthesis script (``make eco-synth``), and
+that netlist is the reference for equivalence. An ECO has its own sign-off configuration,
+``signoff/hsb_top_NAME.toml``, which includes the locked limits of the top unchanged and the
+checks common to every top configuration (``signoff/hsb_top.common.toml``). Its ``[frozen]``
+table holds ports, pins, pin order, outline, placement and the clock tree to the frozen
+release's routed DEF, with only the ECO's new clock leaves and any removed cell under
+``except``, and its goals bound the cells added, removed and moved. The record of the ECO
+derives the bound on cells added from the function.
+
+``make signoff`` builds and signs off the frozen release and then the ECO from one clean
+checkout, and runs every own check on both (``RELEASE=1.0`` and ``RELEASE=1.1`` select the
+top database that flat timing, scan flush, the four-state simulation, the targets, the
+abstract check, the IR comparison and the hand-off read).
+
+The first ECO, ``eco/vxlan_port2``, makes release 1.1. It adds ``VXLAN_PORT2`` (*Tonasket-HSB
+interface*, Registers) in 101 cells:
+
+=========================================================  =====
+Part                                                       Cells
+=========================================================  =====
+sixteen scan flops and their three clock gates             19
+next state of each flop (reset value or write data)        16
+decode of offset 0x014, its enable and the reset inverse   6
+write enable of the settings gate, gate enable             3
+read select, 16 NOR2 legs and 16 ORs into ``core_rdata``   33
+``core_error`` no longer set for 0x014                     1
+second comparator: 16 XORs, OR tree, gate at the root      23
+=========================================================  =====
+
+The first port's comparator is an XOR a bit followed by an OR tree whose root also takes the
+terms that stop VXLAN for other reasons (stop = other | mismatch). The ECO gates the root to
+stop & (mismatch2 | other), which equals other | (mismatch & mismatch2), so a match on either
+port takes VXLAN and the priority over Geneve is kept. Gating the root rather than each bit
+keeps the second tree off the first one's path. In a trial that gated each bit, the worst
+setup slack at SS fell from +98.4 ps to -66.8 ps. With the root gated, the flow's extracted
+timing puts the descriptor paths through the comparator at +75.4 ps and the new read leg at
++60.4 ps, the worst of the design, so no repair was needed.
