@@ -591,7 +591,8 @@ ir-picture:
 
 # SIGN-OFF
 # Release 1.0 and release 1.1 from one clean checkout. The preflight stops the run before any build
-# when a command or module is missing. Both releases' layouts and views are built first, then the slice
+# when a command or module is missing. The ECO's patched sources and their synthesis, which its
+# sign-off reads, and both releases' layouts and views are built first, then the slice
 # is signed off, since both tops' checks read its report, while our own checks that need only the final
 # files run beside it. The two tops are signed off side by side (six jobs each), and the checks that
 # read their reports come last. Every step runs even after one fails, and the target fails if any did.
@@ -612,6 +613,7 @@ handoff-1.0:
 IR_ESTIMATE_LOG := $(BUILD)/ir_estimate.log
 signoff: preflight
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory eco-synth || exit 1; \
 	for release in $(RELEASES); do \
 	  $(MAKE) --no-print-directory handoff-views RELEASE=$$release || exit 1; done; \
 	$(MAKE) --no-print-directory ir-estimate > $(IR_ESTIMATE_LOG) 2>&1 & estimate=$$!; \

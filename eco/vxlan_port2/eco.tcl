@@ -183,7 +183,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # DECODE
-# Offset 0x014: address bits 2 and 4 high, the other eleven low
+# Offset 0x014: address bits 2 and 4 high, the other ten low
 set low_a [gate AND5x1_ASAP7_75t_R low_a [dict create A $address_low(0) B $address_low(1) \
   C $address_low(3) D $address_low(5) E $address_low(6)]]
 set low_b [gate AND5x1_ASAP7_75t_R low_b [dict create A $address_low(7) B $address_low(8) \
