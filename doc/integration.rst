@@ -56,7 +56,7 @@ register. The interconnect must accept the following:
   ``apb_pslverr`` high and no effect. A core reset therefore never stalls the bus.
 * While ``presetn`` is low, no access is taken and ``apb_pready`` stays low.
 
-A write to ``CTRL``, the tunnel ports or ``ENGINE`` applies to packets that start at least
+A write to ``CTRL``, the tunnel ports (with ``VXLAN_PORT2`` from release 1.1) or ``ENGINE`` applies to packets that start at least
 8 ``clk`` cycles after the write completes in the core domain.
 
 Clocks
@@ -240,11 +240,42 @@ Every figure of the floorplan estimate is within its share, and its total at 1.2
 peak, 2.723% (VDD) and 2.707% (VSS), is within 3%. All figures are from the closing run,
 ``make signoff`` on a clean clone of commit f1279cc.
 
+Releases
+--------
+
+Release 1.0 is the first hand-off. Release 1.1 is release 1.0's routed top after one
+functional ECO, which adds ``VXLAN_PORT2`` at offset 0x014 (reset 8472, the Linux kernel's
+VXLAN port). The outer pass then takes UDP traffic to either VXLAN port as VXLAN. In release
+1.0 an access to 0x014 ends with ``apb_pslverr``. With both ports equal, release 1.1
+behaves as release 1.0, so software that never writes 0x014 sees one difference: traffic to
+port 8472 is tunneled after reset. Ports, pins, outline, bumps, grid and the slices are
+unchanged, and the ECO moved no cell. The hand-off views compare as follows:
+
+=============================================  =============================================
+View                                           Release 1.1 against release 1.0
+=============================================  =============================================
+``hsb_top.lef``, bump plan, ``hsb_top.bumps``  identical
+slice netlist and parasitics                   identical (the slices are release 1.0's)
+floorplan IR estimates                         identical
+``hsb_top.gds``, ``hsb_top.v``,                101 cells added (the register, its decode
+``hsb_top.spef``                               and read leg, the second comparator), 199
+                                               nets routed again
+``hsb_top_ss.lib``, ``_tt``, ``_ff``           new figures: the minimum period of ``clk`` at
+                                               SS rises by 37.9 ps with the new read path,
+                                               and ``apb_prdata`` clock to output moves by up
+                                               to 6.5 ps at SS and 2.7 ps at FF; every other
+                                               arc moves by less
+``hsb_top.func.sdc``, ``hsb_top.shift.sdc``    the same budgets; the reference register of
+                                               the mean clock arrival is another flop
+routed IR report                               the same drop (0.615% VDD, 0.681% VSS)
+=============================================  =============================================
+
 Hand-off views
 --------------
 
-``make handoff`` puts every view into ``build/handoff/`` with a manifest that names the
-commit and each file's SHA-256. The views are made from the routed and repaired databases
+``make handoff`` puts every view of release 1.1 into ``build/release-1.1/handoff/`` with a
+manifest that names the commit and each file's SHA-256. ``make handoff-1.0`` builds release
+1.0's views in ``build/release-1.0/handoff/`` in the same way. The views are made from the routed and repaired databases
 after the sign-off runs, since the IR reports come from them.
 
 ===========================  ==================================================================

@@ -68,21 +68,45 @@ Name           Kind         Notes
 =============  ===========  ==============================================================
 
 The plan estimated 24,000 cells for a slice and 15,000 for the top's own logic, about
-111,000 for the block. The built design is off these estimates:
+111,000 for the block. The built design misses these estimates by 54% in its final
+layout. Synthesis counts are sign-off's ``synth_cells``; placed and final counts are the
+layout's DEF without fillers, taps and macros (release 1.0, build of commit 7ef1c48):
 
-========================  ==========  ======================  ==========
-Level                     Planned     First synthesis         Placed
-========================  ==========  ======================  ==========
-``hsb_slice``             24,000      25,468 (7,111 flops)    28,740
-``hsb_top``, own logic    15,000      18,031 (7,231 flops)    31,015
-block                     111,000     119,903                 145,975
-========================  ==========  ======================  ==========
+========================  ==========  ==========  ==========  ==========
+Level                     Planned     Synthesis   Placed      Final
+========================  ==========  ==========  ==========  ==========
+``hsb_slice``             24,000      25,411      28,448      32,253
+``hsb_top``, own logic    15,000      18,023      28,211      41,989
+block                     111,000     119,667     142,003     171,001
+========================  ==========  ==========  ==========  ==========
 
-Synthesis counts include the macros and the placed counts leave out taps and macros. The
-block's placed figure is four slices and the top. The top's own logic is 20% over its
-estimate at synthesis, mostly in the wide registers of the write spine, the result inputs
-and the retire buffer. The first synthesis is recorded with the runs, and the other
-measured figures are in the README.
+The ECO of release 1.1 adds 101 cells to the top (42,090). The growth after synthesis is
+almost all buffers that repair inserts:
+
+=================================================  =============  ===========
+Cells in the final layout                          ``hsb_slice``  ``hsb_top``
+=================================================  =============  ===========
+synthesized logic and flops                        24,718         18,159
+port buffers                                       625            684
+clock tree buffers                                 453            440
+slew, capacitance, fanout and wire-length repair   21             9,615
+setup repair, buffers                              2,499          8,462
+setup repair, restructured gates                   578            216
+hold repair                                        3,359          4,413
+=================================================  =============  ===========
+
+At the top, setup repair already placed 8,664 buffers by the end of placement, on the
+spine's wide buses between the SRAMs, the write spine and the slices, which the timing plan
+names as critical. Slew and capacitance repair added only 529 by then and about 9,100 after
+the clock tree and global routing, once wires were known: 628 on the scan enable's tree,
+about 1,000 behind ports and scan inputs, and the rest on logic nets and register outputs
+that run along the spine. Counted by the flop pin at the end of each one's chain, 2,337 of
+the top's 4,413 hold buffers serve scan inputs and 1,591 data inputs, so more than half
+serve the scan paths between neighbours on different clock branches. In the slice, 793 of the 3,359 hold buffers lie on
+paths from its input pins, whose minimum input delay is 0 against the mean clock arrival
+(see the README's known weaknesses), and the rest inside it. The top's own logic is
+20% over its estimate already at synthesis, mostly in the wide registers of the write
+spine, the result inputs and the retire buffer.
 
 The slices are ``u_slice0`` (north-west) and ``u_slice1`` (north-east), placed R0, and
 ``u_slice2`` (south-west) and ``u_slice3`` (south-east), placed MX, so that every slice has

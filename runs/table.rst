@@ -111,10 +111,29 @@ The wider M5 straps left 31 and 24 overflowed gcell edges at the top's global ro
 168 and 139 in the release run. Sign-off of the same layout gave the slice +20.5 ps and
 +13.6 ps and the top +106.4 ps and +13.7 ps (``signoff_fourth.rst``).
 
+ECO of release 1.1, commit fe006c1 (eco/vxlan_port2, 4 threads, 8 for detailed routing)
+------------------------------------------------------------------------------------------
+
+Columns as above, on the routed top of release 1.0. The ECO's first version gated each
+mismatch bit (``eco_vxlan_port2.rst``); it is the first row.
+
+=====  ===============================  ========  ========  =========  ========  =====  ============
+Level  Stage                            WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+=====  ===============================  ========  ========  =========  ========  =====  ============
+top    trial, each bit gated, routed    -66.8     -388.0    +13.3      n/a       0      n/a
+top    trial, after repair              +1.8      0         +14.2      n/a       0      n/a
+top    release 1.0 (start)              +98.4     0         +14.2      n/a       0      69,026
+top    ECO routed, root gated           +60.4     0         +13.3      n/a       0      69,042
+=====  ===============================  ========  ========  =========  ========  =====  ============
+
+The ECO needed no repair. Its whole sign-off gave +82.7 ps and +12.6 ps
+(``eco_vxlan_port2.rst``).
+
 Sign-off runs
 -------------
 
 See ``signoff_first.rst`` for the whole runs of both levels on the turned banks and
 ``signoff_second.rst`` for those on the upright banks, ``signoff_third.rst`` for the
-release run of commit 838eb44, and ``signoff_fourth.rst`` for the closing run and the
-release runs of commit f1279cc, with their excerpts.
+release run of commit 838eb44, ``signoff_fourth.rst`` for the closing run and the release
+runs of commit f1279cc, and ``signoff_fifth.rst`` for the closing run of release 1.1 and its
+release run, with their excerpts.
