@@ -91,7 +91,9 @@ pin, with the block's own clock delay included, so the chip times its paths to t
 from those views alone.
 
 The clock trees inside the block add these delays from the ``clk`` and ``pclk`` pins to
-the registers (the finished layout's clock reports, closing run at commit f1279cc):
+the registers (the finished layout's clock reports of release 1.0, closing run at commit
+f1279cc; release 1.1's 16 new flops move the top's SS mean to 344.3 ps and its range end to
+358.6 ps):
 
 ==============================  ==========  ===========================  ===========================
 Registers                       Clock pin   SS, mean (range), ps         FF, mean (range), ps
@@ -152,7 +154,8 @@ Bits 18k+17 to 18k of ``scan_in`` and ``scan_out`` belong to slice k (k from 0 t
 has no lockup latches. A chip that joins a core chain to an APB chain must add a lockup
 latch between them. Every scan flop has only an inverted output, so a chain inverts at
 each flop. The final netlists give each chain's order, and the chains are these (closing
-run, commit f1279cc):
+run of release 1.0, commit f1279cc; in release 1.1 the chain of bit 80 has 413 flops, with
+the 16 flops of ``VXLAN_PORT2``):
 
 ================  ======  ===========  ========  ================
 ``scan_in`` bits  Chains  Domain       Clock     Flops a chain
@@ -237,8 +240,9 @@ routed, sign-off of the slice                     0.5%   0.176%  0.173%
 ================================================  =====  ======  ======
 
 Every figure of the floorplan estimate is within its share, and its total at 1.25 times
-peak, 2.723% (VDD) and 2.707% (VSS), is within 3%. All figures are from the closing run,
-``make signoff`` on a clean clone of commit f1279cc.
+peak, 2.723% (VDD) and 2.707% (VSS), is within 3%. All figures are from the closing run of
+release 1.0, ``make signoff`` on a clean clone of commit f1279cc, and the closing run of
+release 1.1 (commit 2677d42) gave the same for both releases.
 
 Releases
 --------
