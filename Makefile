@@ -198,84 +198,14 @@ $(SLICE_ROUTED_VIEWS)/$(SLICE)_%.lib: $(SLICE_ROUTED_VIEWS)/%.sha
 	@echo "timing view of $(SLICE) at $*: $(SLICE_LAYOUT)/views.log"
 	@$(call slice_view_words,$*)
 
-# ECO OF RELEASE 1.1
-# Release 1.1 adds VXLAN_PORT2 by a functional ECO on the routed top of release 1.0, which the rules above
-# still build. The frozen RTL, bench and model are copied under build/ and patched there, never in place.
-# The patched RTL is synthesized as the reference for equivalence, and the ECO script edits a copy of
-# the routed database.
-ECO := vxlan_port2
-ECO_NAME := $(TOP)_$(ECO)
-ECO_FOLDER := eco/$(ECO)
-ECO_BUILD := $(BUILD)/eco/$(ECO)
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(ECO_FOLDER)/rtl.patch $(ECO_FOLDER)/bench.patch
-ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.sh tb/sram/*.v tb/cells/*.v model/*.sv))
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
-.PHONY: eco-source eco-synth eco-layout eco-finish
-
-$(ECO_SOURCE)/patched.sha: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES),patch -p1)
-
-$(ECO_SOURCE)/patched: $(ECO_SOURCE)/patched.sha
-	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model
-	@cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	@echo "patched sources of $(ECO): $(ECO_SOURCE)"
-	@touch $@
-
-eco-source: $(ECO_SOURCE)/patched
-
-ECO_SYNTH := $(ECO_BUILD)/synth
-ECO_SYNTH_WORDS = $(call synthesize,$(TOP),$(ECO_SYNTH),$(TOP_SDC),$(ECO_RTL),$(TOP_SYNTH_MORE))
-
-$(ECO_SYNTH)/inputs.sha: $(ECO_SOURCE)/patched FORCE | tools-versions
-	$(call stamp,$(ECO_RTL) $(TOP_SDC_ALL) $(SLICE_VIEW) tools/synth.tcl,$(ECO_SYNTH_WORDS))
-
-$(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha
-	@echo "synthesis of $(TOP) with $(ECO): $(ECO_SYNTH)/synth.log"
-	@$(ECO_SYNTH_WORDS)
-
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-
-# The ECO starts from the routed and repaired top of release 1.0 and its chain report, and writes its
-# database as 11_eco, so that the final stage goes on from it as from any layout.
-ECO_LAYOUT := $(ECO_BUILD)/pnr
-ECO_SCRIPT := $(ECO_FOLDER)/eco.tcl
-ECO_START := $(TOP_LAYOUT)/11_eco.odb $(TOP_LAYOUT)/reports/scan_chains.txt
-ECO_WORDS = $(call layout_stage,$(TOP),$(ECO_LAYOUT),$(ECO_SYNTH)/$(TOP).v,$(ECO_SCRIPT),$(TOP_LAYOUT_MORE) \
-	START_DB=$(TOP_LAYOUT)/11_eco.odb START_CHAINS=$(TOP_LAYOUT)/reports/scan_chains.txt)
-
-$(ECO_LAYOUT)/11_eco.sha: $(ECO_START) FORCE | tools-versions
-	$(call stamp,$(ECO_START) $(ECO_SCRIPT) $(FLOW_COMMON) flow/settings_$(TOP).tcl $(TOP_SDC_ALL) $(SLICE_HANDOFF_VIEWS),$(ECO_WORDS))
-
-$(ECO_LAYOUT)/11_eco.odb: $(ECO_LAYOUT)/11_eco.sha
-	@echo "layout of $(TOP) with $(ECO): $(ECO_LAYOUT)/eco.log"
-	@$(ECO_WORDS)
-
-eco-layout: $(ECO_LAYOUT)/11_eco.odb
-
-$(eval $(call final_rule,$(TOP),$(ECO_LAYOUT),$(ECO_SYNTH)/$(TOP).v,$(TOP_LAYOUT_MORE),$(foreach name,fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(KIT)/lef/$(name).lef) $(SLICE_ROUTED_VIEWS)/$(SLICE).lef,$(BUILD)/$(SLICE)/final/$(SLICE).gds,$(ECO_BUILD)/final))
-eco-finish: $(ECO_BUILD)/final/$(TOP).gds
-
 # RELEASE
-# The hand-off and the top's own checks read the release that RELEASE names: 1.1, the default, is the
-# ECO's database and 1.0 the frozen top. Each release keeps their results in a folder of its own.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# The hand-off and the top's own checks keep their results in a folder named by the release.
+RELEASE := 1.2
 RELEASE_LAYOUT := $(TOP_LAYOUT)
 RELEASE_FINAL := $(BUILD)/$(TOP)/final
 RELEASE_SYNTH := $(TOP_SYNTH)/$(TOP).v
 RELEASE_SIGNOFF := $(BUILD)/signoff/$(TOP)
 RELEASE_PLACED := $(TOP_LAYOUT)/6_place.def
-else ifeq ($(RELEASE),1.1)
-RELEASE_LAYOUT := $(ECO_LAYOUT)
-RELEASE_FINAL := $(ECO_BUILD)/final
-RELEASE_SYNTH := $(ECO_SYNTH)/$(TOP).v
-RELEASE_SIGNOFF := $(BUILD)/signoff/$(ECO_NAME)
-RELEASE_PLACED := $(ECO_BUILD)/final/$(TOP).def
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
 RELEASE_BUILD := $(BUILD)/release-$(RELEASE)
 
 # HAND-OFF
@@ -481,7 +411,6 @@ cases-integrity: place-slice
 	grep -q "FAIL timing checks" $(INTEGRITY_CASES)/no_clock/integrity.log
 
 # FLOORPLAN AND SCAN TARGETS
-# The ECO's placement is judged on its final DEF, since it is never placed on its own.
 $(TOP_LAYOUT)/6_place.def: $(TOP_LAYOUT)/6_place.odb ;
 
 targets: place-slice $(RELEASE_PLACED) views-slice $(BUILD)/$(SLICE)/final/$(SLICE).def
@@ -558,16 +487,12 @@ cases-flat: $(FLAT_FINALS)
 # SIGN-OFF, FUNCTION
 # Lock, design, bench, coverage and mutants at both levels. Coverage joined with the RTL freeze.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: signoff-function-slice signoff-function-top signoff-function-eco
-signoff-function: signoff-function-slice signoff-function-top signoff-function-eco
+.PHONY: signoff-function-slice signoff-function-top
+signoff-function: signoff-function-slice signoff-function-top
 signoff-function-slice:
 	signoff run signoff/$(SLICE).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$(SLICE).function
 signoff-function-top:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$(TOP).function
-
-# The ECO's patched RTL and bench, in CI without coverage and mutants, which its whole sign-off runs
-signoff-function-eco: eco-source
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(ECO_NAME).function
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed slice, and the constraints of the top on its synthesized netlist
@@ -590,48 +515,38 @@ ir-picture:
 	  --level $(TOP) top $(RELEASE_SIGNOFF) $(IR_REPORTS)/hsb_top.txt runs/pictures/$(TOP)_ir.png
 
 # SIGN-OFF
-# Release 1.0 and release 1.1 from one clean checkout. The preflight stops the run before any build
-# when a command or module is missing. The ECO's patched sources and their synthesis, which its
-# sign-off reads, and both releases' layouts and views are built first, then the slice
-# is signed off, since both tops' checks read its report, while our own checks that need only the final
-# files run beside it. The two tops are signed off side by side (six jobs each), and the checks that
-# read their reports come last. Every step runs even after one fails, and the target fails if any did.
-RELEASES := 1.0 1.1
+# Release 1.2 from one clean checkout. The preflight stops the run before any build when a command or
+# module is missing. Both levels' layouts and views are built first, then the slice is signed off, since
+# the top's checks read its report, while our own checks that need only the final files run beside it.
+# The checks that read the top's report come last. Every step runs even after one fails, and the target
+# fails if any did.
 FILE_CHECKS := flat-timing scan-flush fourstate-final targets abstract-check
 REPORT_CHECKS := ir-compare handoff
 SIGNOFF_JOBS := 6
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-.PHONY: preflight handoff-1.0
+.PHONY: preflight
 preflight: tools-versions
 	@scripts/preflight.sh
-
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff RELEASE=1.0
 
 # The floorplan IR estimate reads only the grid and the placement, and runs on one core for about half
 # an hour, so it runs beside the sign-off runs and its log is printed when it ends.
 IR_ESTIMATE_LOG := $(BUILD)/ir_estimate.log
 signoff: preflight
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) --no-print-directory eco-synth || exit 1; \
-	for release in $(RELEASES); do \
-	  $(MAKE) --no-print-directory handoff-views RELEASE=$$release || exit 1; done; \
+	$(MAKE) --no-print-directory handoff-views || exit 1; \
 	$(MAKE) --no-print-directory ir-estimate > $(IR_ESTIMATE_LOG) 2>&1 & estimate=$$!; \
-	{ for release in $(RELEASES); do for check in $(FILE_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check RELEASE=$$release || echo "$$check (release $$release) FAILED"; \
-	  done; done; } > $(SIGNOFF_LOGS)/file_checks.log 2>&1 & files=$$!; \
+	{ for check in $(FILE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || echo "$$check FAILED"; \
+	  done; } > $(SIGNOFF_LOGS)/file_checks.log 2>&1 & files=$$!; \
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(TOP).log 2>&1 & top=$$!; \
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 & eco=$$!; \
-	wait $$top || status=1; cat $(SIGNOFF_LOGS)/$(TOP).log; \
-	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$files; cat $(SIGNOFF_LOGS)/file_checks.log; \
 	grep -q "FAILED$$" $(SIGNOFF_LOGS)/file_checks.log && status=1; \
 	wait $$estimate; estimated=$$?; cat $(IR_ESTIMATE_LOG); \
 	[ $$estimated -eq 0 ] || { echo "ir-estimate FAILED"; status=1; }; \
-	for release in $(RELEASES); do for check in $(REPORT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check RELEASE=$$release || { echo "$$check (release $$release) FAILED"; status=1; }; \
-	done; done; \
+	for check in $(REPORT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory ir-picture || { echo "ir-picture FAILED"; status=1; }; \
 	exit $$status
 
@@ -639,7 +554,7 @@ signoff: preflight
 # The function checks need only the sources and run beside the flow's steps, which run in order.
 CI_FLOW_STEPS := sim fourstate cases synth-slice equiv-slice place-slice integrity-slice cases-integrity \
   route-slice equiv-slice-placed targets-slice synth-top early
-CI_STEPS := signoff-function-slice signoff-function-top signoff-function-eco ci-flow
+CI_STEPS := signoff-function-slice signoff-function-top ci-flow
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) -j1 $(CI_FLOW_STEPS)

@@ -40,13 +40,15 @@ package hsb_model_pkg;
     logic [31:0] vxlan_port;
     logic [31:0] geneve_port;
     logic [31:0] engine;
+    logic [31:0] vxlan_port2;
   } config_t;
 
   localparam config_t RESET_CONFIG = '{
     ctrl:        32'h0000_000F,
     vxlan_port:  32'h0000_12B5,
     geneve_port: 32'h0000_17C1,
-    engine:      32'h88A8_03D0
+    engine:      32'h88A8_03D0,
+    vxlan_port2: 32'h0000_2118
   };
 
   // RECORD FIELDS (lsb, width)
@@ -293,7 +295,7 @@ package hsb_model_pkg;
           return result;
         end
         dport = word_at(head, stored, udp + 2);
-        if (settings.ctrl[1] && dport == settings.vxlan_port[15:0]) begin
+        if (settings.ctrl[1] && (dport == settings.vxlan_port[15:0] || dport == settings.vxlan_port2[15:0])) begin
           result.start = HEADER_VXLAN;
           result.toff = 8'(udp + 8);
           result.tunnel = TUNNEL_VXLAN;

@@ -18,6 +18,7 @@ module hsb_core_regs (
   output             cfg_geneve_enable,
   output             cfg_srv6_enable,
   output     [15:0]  cfg_vxlan_port,
+  output     [15:0]  cfg_vxlan_port2,
   output     [15:0]  cfg_geneve_port,
   output     [15:0]  cfg_tpid2,
 
@@ -39,6 +40,7 @@ module hsb_core_regs (
   localparam [31:0] BLOCK_ID       = 32'h4853_4201;
   localparam [3:0]  CTRL_RESET     = 4'hF;
   localparam [15:0] VXLAN_RESET    = 16'h12B5;
+  localparam [15:0] VXLAN2_RESET   = 16'h2118;
   localparam [15:0] GENEVE_RESET   = 16'h17C1;
   localparam [9:0]  ENGINE_RESET   = 10'h3D0;
   localparam [15:0] TPID2_RESET    = 16'h88A8;
@@ -110,6 +112,7 @@ module hsb_core_regs (
   wire       hit_id;
   wire       hit_ctrl;
   wire       hit_vxlan;
+  wire       hit_vxlan2;
   wire       hit_geneve;
   wire       hit_engine;
   wire       hit_counter;
@@ -123,21 +126,23 @@ module hsb_core_regs (
   assign hit_vxlan = aligned & (access_addr[11:2] == 10'h002);
   assign hit_geneve = aligned & (access_addr[11:2] == 10'h003);
   assign hit_engine = aligned & (access_addr[11:2] == 10'h004);
+  assign hit_vxlan2 = aligned & (access_addr[11:2] == 10'h005);
   assign counter_index = access_addr[5:2];
   assign hit_counter = aligned & (access_addr[11:6] == 6'h04) & (counter_index < COUNTERS);
-  assign hit = hit_id | hit_ctrl | hit_vxlan | hit_geneve | hit_engine | hit_counter;
+  assign hit = hit_id | hit_ctrl | hit_vxlan | hit_geneve | hit_engine | hit_vxlan2 | hit_counter;
   assign write_strobe = busy & access_write;
 
   // SETTINGS
   reg  [3:0]  ctrl;
   reg  [15:0] vxlan_port;
+  reg  [15:0] vxlan_port2;
   reg  [15:0] geneve_port;
   reg  [9:0]  engine;
   reg  [15:0] tpid2;
   wire        settings_write;
   wire        settings_clk;
 
-  assign settings_write = write_strobe & (hit_ctrl | hit_vxlan | hit_geneve | hit_engine);
+  assign settings_write = write_strobe & (hit_ctrl | hit_vxlan | hit_geneve | hit_engine | hit_vxlan2);
 
   hsb_clock_gate u_settings_gate (
     .clk     (clk),
@@ -150,6 +155,7 @@ module hsb_core_regs (
     if (!rst_n) begin
       ctrl <= CTRL_RESET;
       vxlan_port <= VXLAN_RESET;
+      vxlan_port2 <= VXLAN2_RESET;
       geneve_port <= GENEVE_RESET;
       engine <= ENGINE_RESET;
       tpid2 <= TPID2_RESET;
@@ -167,6 +173,9 @@ module hsb_core_regs (
         engine <= access_wdata[9:0];
         tpid2 <= access_wdata[31:16];
       end
+      if (hit_vxlan2) begin
+        vxlan_port2 <= access_wdata[15:0];
+      end
     end
   end
 
@@ -175,6 +184,7 @@ module hsb_core_regs (
   assign cfg_geneve_enable = ctrl[2];
   assign cfg_srv6_enable = ctrl[3];
   assign cfg_vxlan_port = vxlan_port;
+  assign cfg_vxlan_port2 = vxlan_port2;
   assign cfg_geneve_port = geneve_port;
   assign cfg_tpid2 = tpid2;
 
@@ -345,6 +355,9 @@ module hsb_core_regs (
       end
       if (hit_engine) begin
         read_value = {tpid2, 6'd0, engine};
+      end
+      if (hit_vxlan2) begin
+        read_value = {16'd0, vxlan_port2};
       end
       if (hit_counter) begin
         read_value = counter_read;

@@ -8,6 +8,7 @@ module hsb_outer_parser (
   input              cfg_geneve_enable,
   input              cfg_srv6_enable,
   input      [15:0]  cfg_vxlan_port,
+  input      [15:0]  cfg_vxlan_port2,
   input      [15:0]  cfg_geneve_port,
   input      [15:0]  cfg_tpid2,
 
@@ -220,7 +221,7 @@ module hsb_outer_parser (
   assign udp = select_protocol == 8'd17;
   assign routing = select_ipv6 & (select_protocol == 8'd43);
   assign short_next = (udp | routing) & (packet_stored < next_end);
-  assign vxlan = udp & cfg_vxlan_enable & (select_word == cfg_vxlan_port);
+  assign vxlan = udp & cfg_vxlan_enable & ((select_word == cfg_vxlan_port) | (select_word == cfg_vxlan_port2));
   assign geneve = udp & cfg_geneve_enable & (select_word == cfg_geneve_port);
   assign srv6 = routing & cfg_srv6_enable & (select_word[15:8] == 8'd4);
   assign l4_known = (select_protocol == 8'd6) | udp;

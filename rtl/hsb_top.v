@@ -66,6 +66,7 @@ module hsb_top #(
   wire        cfg_geneve_enable;
   wire        cfg_srv6_enable;
   wire [15:0] cfg_vxlan_port;
+  wire [15:0] cfg_vxlan_port2;
   wire [15:0] cfg_geneve_port;
   wire [15:0] cfg_tpid2;
   wire [19:0] slice_step_limit;
@@ -157,6 +158,7 @@ module hsb_top #(
     .cfg_geneve_enable (cfg_geneve_enable),
     .cfg_srv6_enable   (cfg_srv6_enable),
     .cfg_vxlan_port    (cfg_vxlan_port),
+    .cfg_vxlan_port2   (cfg_vxlan_port2),
     .cfg_geneve_port   (cfg_geneve_port),
     .cfg_tpid2         (cfg_tpid2),
     .beat_valid        (beat_valid),
@@ -323,6 +325,7 @@ module hsb_top #(
     .cfg_geneve_enable   (cfg_geneve_enable),
     .cfg_srv6_enable     (cfg_srv6_enable),
     .cfg_vxlan_port      (cfg_vxlan_port),
+    .cfg_vxlan_port2     (cfg_vxlan_port2),
     .cfg_geneve_port     (cfg_geneve_port),
     .cfg_tpid2           (cfg_tpid2),
     .slice_step_limit    (slice_step_limit),
