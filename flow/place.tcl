@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] stage.tcl]
 load_stage 5_scan_stitch
 
 # GLOBAL PLACEMENT
-# Goes on from the first placement, now with the scan chains in the netlist.
-global_placement -incremental -timing_driven -routability_driven -density $place_density \
+# Goes on from the first placement, now with the scan chains in the netlist,
+# and again keeps no buffers of the placer's own repair.
+global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0 \
   -routability_target_rc_metric $place_congestion_target
 
 # REPAIR

@@ -22,10 +22,15 @@ proc load_stage {name {sdc ""}} {
   read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
   source $::env(PLATFORM_DIR)/setRC.tcl
 
+  # Nets long enough for repair to buffer are routed on M4 and above, at
+  # about 20 ohm/um or less, where the platform's average is 32 ohm/um.
+  set_wire_rc -signal -layers {M4 M5}
+
   # The same cells stay out as in synthesis: the weakest sizes, whose pins
   # crowd the tracks, and flops without a scan twin or with a reset.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
   uplevel #0 source $flow_dir/settings_$::env(DESIGN_NAME).tcl
+  limits_only
 }
 
 proc save_stage {name} {
