@@ -119,7 +119,8 @@ LAYOUT_STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_p
 LAYOUT_BEFORE := netlist 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place 6_place 8_cts 9_route_global 10_route
 LAYOUT_NUMBERS := 1 2 3 4 5 6 7 8 9 10 11
 layout_script = flow/$(word $(2),floorplan_$(1:hsb_%=%) grid_$(1:hsb_%=%) scan_swap place_global scan_stitch place global_route cts route_global route eco).tcl
-FLOW_COMMON := flow/stage.tcl flow/libraries.tcl
+FLOW_COMMON := flow/stage.tcl flow/libraries.tcl flow/scan_reorder.tcl flow/clock_advance.tcl tools/hooks.tcl \
+  scripts/clock_report.tcl
 
 SLICE_LAYOUT := $(BUILD)/$(SLICE)/pnr
 TOP_LAYOUT := $(BUILD)/$(TOP)/pnr
@@ -387,6 +388,14 @@ cases-scan: $(SLICE_FINAL) $(TOP_FINAL)
 	scripts/run_scan_cases.sh $(BUILD)/cases/scan_flush $(SLICE_FINAL) $(SLICE_STITCH) $(TOP_FINAL) $(TOP_STITCH) \
 	  -- $(call scan_flush_sim,@FILES@) -- $(call four_state,@FILES@,hsb_reset_x_tb,1,-nospecify --threads $(THREADS))
 
+# CELL CENSUS
+# The final netlists' cells by the step that added them, the block's total with its four slices, and
+# the hold buffers behind the slice's input pins, against the targets of release 1.2.
+.PHONY: census
+census: $(SLICE_FINAL) $(TOP_FINAL)
+	python3 scripts/buffer_census.py --level $(SLICE)=$(SLICE_FINAL):4 --level $(TOP)=$(TOP_FINAL) \
+	  --max-block-cells 154000 --max-input-hold $(SLICE)=80
+
 # OWN CHECKS ON BAD INPUTS
 # Each own check must fail on its bad input under tests/cases/.
 cases:
@@ -439,16 +448,17 @@ bumps: place-top
 	python3 scripts/bump_sources.py --def $(TOP_LAYOUT)/2_grid.def --out signoff/$(TOP).bumps.toml
 
 # PICTURES
-# Pictures of both finished levels for the README and the run records, at 0.25 um a pixel. The
-# congestion maps and the top's grid are left in build/ only, since they run to megabytes.
+# Pictures of both finished levels for the README and the run records, drawn in build/pictures/
+# in the GUI mode, which alone takes their colors. The layouts and the slice's grid are copied to
+# runs/pictures/, and a run record takes what it needs of the top's spine pictures.
 pictures: finish-slice $(RELEASE_FINAL)/$(TOP).gds
-	mkdir -p runs/pictures
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(BUILD)/$(SLICE)/final/$(SLICE).def \
-	  PICTURE_PREFIX=runs/pictures/$(SLICE) openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/pictures.log 2>&1
+	mkdir -p runs/pictures $(BUILD)/pictures
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_RESOLUTION=0.15 PICTURE_DEF=$(BUILD)/$(SLICE)/final/$(SLICE).def \
+	  PICTURE_PREFIX=$(BUILD)/pictures/$(SLICE) openroad -gui -no_settings -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/pictures.log 2>&1
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT) PICTURE_RESOLUTION=0.25 PICTURE_DEF=$(RELEASE_FINAL)/$(TOP).def \
-	  SLICE_LEF=$(BUILD)/$(SLICE)/views/$(SLICE).lef PICTURE_PREFIX=runs/pictures/$(TOP) \
-	  openroad -no_splash -no_init -exit flow/picture.tcl >> $(BUILD)/pictures.log 2>&1
-	rm -f runs/pictures/*_congestion.png runs/pictures/$(TOP)_grid.png
+	  SLICE_LEF=$(BUILD)/$(SLICE)/views/$(SLICE).lef PICTURE_PREFIX=$(BUILD)/pictures/$(TOP) \
+	  openroad -gui -no_settings -no_splash -no_init -exit flow/picture.tcl >> $(BUILD)/pictures.log 2>&1
+	cp $(BUILD)/pictures/$(SLICE)_layout.png $(BUILD)/pictures/$(SLICE)_grid.png $(BUILD)/pictures/$(TOP)_layout.png runs/pictures/
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics, the slices as real modules, in one session for each corner
@@ -460,12 +470,12 @@ FLAT_FINALS := $(call final_files,$(SLICE)) $(foreach suffix,def v spef sdc,$(RE
 SLICE_FINISH_TIMING := $(SLICE_LAYOUT)/reports/finish_timing.txt
 flat_files = SDC_FILE=constraints/$(TOP).$(1).sdc TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v \
   SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef \
-  SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef SLICE_TIMING=$(SLICE_FINISH_TIMING)
+  SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef SLICE_TIMING=$(SLICE_FINISH_TIMING) SLICE_PORTS_SDC=constraints/$(SLICE).ports.sdc
 flat_words = $(call flat_timing,$(firstword $(subst _, ,$(1))),$(lastword $(subst _, ,$(1))),$(FLAT_TIMING),$(call flat_files,$(lastword $(subst _, ,$(1)))))
 
 .SECONDARY: $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING)/$(run).sha)
 $(FLAT_TIMING)/%.sha: $(FLAT_FINALS) FORCE | tools-versions
-	$(call stamp,$(FLAT_FINALS) $(SLICE_FINISH_TIMING) scripts/flat_timing.tcl flow/libraries.tcl $(call level_sdc,$(TOP)),$(call flat_words,$*))
+	$(call stamp,$(FLAT_FINALS) $(SLICE_FINISH_TIMING) scripts/flat_timing.tcl flow/libraries.tcl $(call level_sdc,$(TOP)) constraints/$(SLICE).ports.sdc,$(call flat_words,$*))
 
 $(FLAT_TIMING)/%.pass: $(FLAT_TIMING)/%.sha
 	@echo "flat timing, $*: $(FLAT_TIMING)/$*.txt"
@@ -478,11 +488,14 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_TIMING)/$(run).pass)
 # The same run must fail on a top without its last slice and on slice parasitics cut short.
 FLAT_CASES := $(BUILD)/cases/flat_timing
 cases-flat: $(FLAT_FINALS)
-	tests/cases/flat_timing/bad_inputs.sh $(FLAT_CASES) $(RELEASE_FINAL)/$(TOP).v $(BUILD)/$(SLICE)/final/$(SLICE).spef
+	tests/cases/flat_timing/bad_inputs.sh $(FLAT_CASES) $(RELEASE_FINAL)/$(TOP).v $(BUILD)/$(SLICE)/final/$(SLICE).spef \
+	  constraints/$(SLICE).ports.sdc
 	! ( $(call flat_timing,ss,func,$(FLAT_CASES)/no_slice3,$(call flat_files,func) TOP_NETLIST=$(FLAT_CASES)/no_slice3.v) )
 	grep -q "ERROR no instance u_slice3 in $(TOP)" $(FLAT_CASES)/no_slice3/ss_func.txt
 	! ( $(call flat_timing,ss,func,$(FLAT_CASES)/cut_short,$(call flat_files,func) SLICE_SPEF=$(FLAT_CASES)/cut_short.spef) )
 	grep -q "ERROR [0-9]* wired nets and 0 partly annotated nets have no parasitics" $(FLAT_CASES)/cut_short/ss_func.txt
+	! ( $(call flat_timing,ff,func,$(FLAT_CASES)/late_budget,$(call flat_files,func) SLICE_PORTS_SDC=$(FLAT_CASES)/late_budget.sdc) )
+	grep -q "budget 500 ps: MISSED" $(FLAT_CASES)/late_budget/ff_func.txt
 
 # SIGN-OFF, FUNCTION
 # Lock, design, bench, coverage and mutants at both levels. Coverage joined with the RTL freeze.
@@ -520,7 +533,7 @@ ir-picture:
 # the top's checks read its report, while our own checks that need only the final files run beside it.
 # The checks that read the top's report come last. Every step runs even after one fails, and the target
 # fails if any did.
-FILE_CHECKS := flat-timing scan-flush fourstate-final targets abstract-check
+FILE_CHECKS := flat-timing scan-flush fourstate-final targets census abstract-check
 REPORT_CHECKS := ir-compare handoff
 SIGNOFF_JOBS := 6
 SIGNOFF_LOGS := $(BUILD)/signoff_logs

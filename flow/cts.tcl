@@ -9,12 +9,18 @@ set_wire_rc -clock -layer M5
 
 # TREE
 # Every SRAM is clocked through its wrapper's clock gate, which the builder
-# balances as a branch of the register tree, so the macro pins land within a
-# few picoseconds of the registers' mean. Taken off their gates during the
+# balances as a branch of the register tree. Taken off their gates during the
 # build and put back after it, they came 130 to 140 ps late at SS and cost a
-# third more hold buffers.
+# third more hold buffers. Once the tree stands, the gates are moved up it on
+# purpose (clock_advance.tcl).
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-  -max_skew $clock_skew_limit -max_slew $clock_slew_limit
+  -max_skew $clock_skew_limit -max_slew $clock_slew_limit \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+
+# SCAN ORDER AND EARLY SINKS
+source [file join $flow_dir scan_reorder.tcl]
+source [file join $flow_dir clock_advance.tcl]
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the mean arrival at the registers, which only the
@@ -30,7 +36,7 @@ report_clock_skew -hold >> $reports/cts_skew.txt
 # Setup and hold with both corners loaded
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

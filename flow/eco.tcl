@@ -15,7 +15,7 @@ remove_fillers
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 

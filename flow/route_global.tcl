@@ -14,7 +14,7 @@ report_stage_timing route_global
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 check_placement -verbose

@@ -26,9 +26,22 @@ set clock_cells {BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 20
 set clock_slew_limit 50
 
+# Leaves gather up to 30 sinks within 100 um. The ungated part of the tree
+# reaches the clock gates and the few registers without an enable, which lie
+# far apart, and the builder's own clusters gave it a BUFx12 leaf for about
+# three of them: in the slice those leaves drew a fifth of its logic power.
+set clock_cluster_size 30
+set clock_cluster_diameter 100
+
+# Buffer levels by which the SRAMs' clock gates move up the built tree
+set advance_sram_levels 2
+
 # REPAIR
+# Hold aims 1 ps past the +10 ps that sign-off must show at FF, here and on
+# the extracted wires of the last stage, so that no end is padded for slack
+# it would keep anyway.
 set setup_margin 5
-set hold_margin 15
+set hold_margin 11
 
 # ROUTE
 # Detailed routing starts only within this setup slack (ps) on global routes.
@@ -37,6 +50,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLER
 set route_top_layer M7
 
 # ECO
-# On extracted wires the margins only cover the flat timing of the levels.
 set eco_setup_margin 0
-set eco_hold_margin 5
+# Sign-off times each corner alone, and at FF alone the port budgets count
+# from another register than with both corners loaded, up to 1.2 ps later
+# at the ingress ports.
+set eco_hold_margin 12.5
