@@ -5,8 +5,9 @@ import re
 import sys
 
 LINE = re.compile(
-    r"^FLAT (?P<corner>\w+) (?P<mode>\w+) setup (?P<setup>[+-]\d+\.\d) ps \((?P<setup_count>\d+) violating\) "
-    r"hold (?P<hold>[+-]\d+\.\d) ps \((?P<hold_count>\d+) violating\) (?P<verdict>PASS|FAIL)$")
+    r"^FLAT (?P<corner>\w+) (?P<mode>\w+) between registers setup (?P<setup>[+-]\d+\.\d) ps \((?P<setup_count>\d+) violating\) "
+    r"hold (?P<hold>[+-]\d+\.\d) ps \((?P<hold_count>\d+) violating\)"
+    r"(?: slice inputs (?P<inputs>[+-]?\d+\.\d) ps \(budget (?:met|missed)\))? (?P<verdict>PASS|FAIL)$")
 
 
 def summary_line(folder, run):

@@ -78,7 +78,7 @@ proc full_path {side path_end args} {
 
 # INPUTS
 set inputs {}
-foreach name {SDC_FILE TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SLICE_TIMING} {
+foreach name {SDC_FILE TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SLICE_TIMING SLICE_PORTS_SDC} {
   if {![info exists ::env($name)]} {
     stop "$name is not set"
   }
@@ -195,9 +195,50 @@ if {$sdc_warnings} {
   stop "$sdc_warnings warnings while reading $::env(SDC_FILE)"
 }
 set_propagated_clock [all_clocks]
+
+# The top's port budgets count from its own register nearest the mean, as in its sign-off, where the
+# slices are timing views. Flat, the slices' registers would move that mean by several picoseconds, so
+# the constraints are read again with the top's own reference in place of at_mean_arrival.
+proc top_reference {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[region [get_full_name $pin]] ne "top" || [get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early ne "" && $late ne "" && abs($late) < 1e6} {
+      lappend arrivals [list [expr {($early + $late) / 2}] $pin]
+    }
+  }
+  if {![llength $arrivals]} {
+    stop "no registers of $clock in $::top"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
+  }]] 0 1]
+  list -clock $clock -reference_pin $nearest
+}
+set stream [open $::env(SDC_FILE)]
+set sdc_source [read $stream]
+close $stream
+set constraints_dir [file dirname [file normalize $::env(SDC_FILE)]]
+set top_sdc $reports/${run}_top_reference.sdc
+set stream [open $top_sdc w]
+puts $stream [string map [list {[at_mean_arrival } {[top_reference } {[file dirname [info script]]} $constraints_dir] $sdc_source]
+close $stream
+if {[catch {tee -variable sdc_text [list read_sdc $top_sdc]} message]} {
+  stop "read_sdc $top_sdc: $message"
+}
+if {[regexp -all -line {^\[(WARNING|ERROR)} $sdc_text]} {
+  note "\n$sdc_text"
+  stop "warnings while reading $top_sdc"
+}
+set_propagated_clock [all_clocks]
 note "\nClocks"
 foreach clock [all_clocks] {
-  set words [at_mean_arrival [get_name $clock]]
+  set words [top_reference [get_name $clock]]
   set reference [expr {[llength $words] > 2 ? [get_full_name [lindex $words 3]] : "none"}]
   note [format "  %-8s period %.0f ps, port budgets from %s" [get_name $clock] [get_property $clock period] $reference]
 }
@@ -205,20 +246,35 @@ tee -variable setup_text -quiet {check_setup -verbose}
 note "\nConstraint checks\n  [string map [list \n "\n  "] [string trim $setup_text]]"
 
 # WHOLE BLOCK
+# The figures count the paths between registers and macros, inside either level and across their
+# boundary. Paths from and to the top's own ports are listed, but the top's sign-off judges them: their
+# budgets count from a register nearest the mean that each session picks for itself, and at FF the
+# flat session picked one 5.7 ps earlier than the top's sign-off did.
 set figures {}
+set register_clocks [all_registers -clock_pins]
+set register_data [all_registers -data_pins]
 foreach side {max min} check {setup hold} {
   set worst [sta::worst_slack_cmd $side]
   set paths [worst_paths $side 10]
   if {$worst > 1e20 || ![llength $paths]} {
     stop "no constrained $check paths"
   }
-  set violating [sta::endpoint_violation_count $side]
-  dict set figures $check [list [ps $worst] $violating]
-  note "\n[string toupper $check]\n  worst [ps $worst] ps, total [ps [sta::total_negative_slack_cmd $side]] ps, $violating violating endpoints"
+  note "\n[string toupper $check]\n  all paths: worst [ps $worst] ps, total [ps [sta::total_negative_slack_cmd $side]] ps, [sta::endpoint_violation_count $side] violating endpoints"
   path_table "Ten worst $check paths" $paths
-  foreach path_end $paths {
+  set inside [find_timing_paths -path_delay $side -from $register_clocks -to $register_data -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set between [worst_paths $side 10 -from $register_clocks -to $register_data]
+  if {![llength $between]} {
+    stop "no constrained $check paths between registers"
+  }
+  set worst_between [get_property [lindex $between 0] slack]
+  dict set figures $check [list [format %+.1f $worst_between] [llength $inside]]
+  note "  between registers and macros: worst [format %+.1f $worst_between] ps, [llength $inside] violating endpoints"
+  path_table "Ten worst $check paths between registers and macros" $between
+  foreach path_end [lrange $paths 0 0] {
     full_path $side $path_end
   }
+  full_path $side [lindex $between 0] -from $register_clocks
 }
 
 # SLICE BOUNDARIES
@@ -263,6 +319,79 @@ foreach side {max min} check {setup hold} {
   set cells [get_cells [region [get_full_name [get_property [lindex $inside 0] endpoint]]]/*]
   full_path $side [lindex $inside 0] -from $cells
   dict set worst_inside $check [get_property [lindex $inside 0] slack]
+}
+
+# SLICE INPUT BUDGET
+# The slice is built with a least input delay that stands for the top's launching register, wire and
+# clock offset. Here each data input's earliest arrival, at the slice's first cell behind the pin, is
+# taken against the clock arrival that the slice's constraints count from, and must not come sooner than the
+# budget that the slice's constraints state.
+if {$mode eq "func"} {
+  set stream [open $::env(SLICE_PORTS_SDC)]
+  set ports_text [read $stream]
+  close $stream
+  if {![regexp -line {^set input_min_delay (\S+)} $ports_text -> budget]} {
+    stop "no input_min_delay in $::env(SLICE_PORTS_SDC)"
+  }
+  set data_ports {rst_n hw_* desc_valid desc_data* desc_tag* res_grant cfg_*}
+  note "\nSLICE INPUT BUDGET, $corner: earliest arrival behind each data input, from the early clock arrival at the copy's register nearest the mean (budget $budget ps)"
+  note [format "  %-9s %10s %10s %9s  %s" copy "mean ps" "base ps" "least ps" "pin"]
+  set least ""
+  set unread 0
+  foreach copy $copies {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells $copy/*] -filter "is_register_clock == 1"] {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early ne "" && $late ne "" && abs($late) < 1e6} {
+        lappend arrivals [list $early $late]
+      }
+    }
+    if {![llength $arrivals]} {
+      stop "no register clock arrivals in $copy"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {expr {([lindex $entry 0] + [lindex $entry 1]) / 2}}]] / [llength $arrivals]}]
+
+    # As in the slice's constraints, the delay counts from the early clock arrival at the register
+    # nearest the mean.
+    set reference [lindex [lsort -real -index 0 [lmap entry $arrivals {
+      list [expr {abs(([lindex $entry 0] + [lindex $entry 1]) / 2 - $mean)}] [lindex $entry 0]
+    }]] 0 1]
+    set worst ""
+    foreach port $data_ports {
+      foreach pin [get_pins $copy/$port] {
+        set inside [get_nets -quiet [get_full_name $pin]]
+        if {$inside eq ""} {
+          stop "no net [get_full_name $pin] inside $copy"
+        }
+        set loads [get_pins -quiet -of_objects $inside -filter "direction == input && is_hierarchical == 0"]
+        foreach load $loads {
+          if {![string match $copy/* [get_full_name $load]]} {
+            continue
+          }
+          set time [get_property $load arrival_min]
+          if {$time eq "" || abs($time) > 1e6} {
+            incr unread
+            continue
+          }
+          set offset [expr {$time - $reference}]
+          if {$worst eq "" || $offset < [lindex $worst 0]} {
+            set worst [list $offset [get_full_name $pin]]
+          }
+        }
+      }
+    }
+    note [format "  %-9s %10.1f %10.1f %9.1f  %s" $copy $mean $reference {*}$worst]
+    if {$least eq "" || [lindex $worst 0] < [lindex $least 0]} {
+      set least $worst
+    }
+  }
+  if {$unread} {
+    note "  $unread loads without an arrival of clk (constant or unclocked)"
+  }
+  set fits [expr {[lindex $least 0] >= $budget}]
+  note [format "  least %.1f ps at %s, budget %s ps: %s" {*}$least $budget [expr {$fits ? "met" : "MISSED"}]]
+  dict set figures budget [list [format %.1f [lindex $least 0]] $fits]
 }
 
 # SLICE ALONE
@@ -331,8 +460,14 @@ foreach check {setup hold} property {slack_max slack_min} {
 # SUMMARY
 lassign [dict get $figures setup] setup_slack setup_violating
 lassign [dict get $figures hold] hold_slack hold_violating
-set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 && $setup_violating == 0 && $hold_violating == 0 ? "PASS" : "FAIL"}]
-set summary "FLAT $corner $mode setup $setup_slack ps ($setup_violating violating) hold $hold_slack ps ($hold_violating violating) $verdict"
+set budget_words ""
+set budget_met 1
+if {[dict exists $figures budget]} {
+  lassign [dict get $figures budget] least budget_met
+  set budget_words " slice inputs $least ps ([expr {$budget_met ? "budget met" : "budget missed"}])"
+}
+set verdict [expr {$setup_slack >= 0 && $hold_slack >= 0 && $setup_violating == 0 && $hold_violating == 0 && $budget_met ? "PASS" : "FAIL"}]
+set summary "FLAT $corner $mode between registers setup $setup_slack ps ($setup_violating violating) hold $hold_slack ps ($hold_violating violating)$budget_words $verdict"
 note "\nSession took [expr {[clock seconds] - $started}] s\n\n$summary"
 puts $summary
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

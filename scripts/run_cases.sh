@@ -162,6 +162,18 @@ expect ir_compare_top_above pass "top VSS top-pins estimate" "IR COMPARE PASS: t
 expect ir_compare_top_below fail "IR COMPARE FAIL: top estimate" -- \
   python3 scripts/ir_compare.py --level top --estimate $compare/top_estimate.txt --report $compare/routed_top_high.json
 
+# BUFFER CENSUS
+# A hold buffer on a data input and one on a scan input; the block limit counts four copies.
+census=tests/cases/buffer_census
+expect census_within pass "hold buffers behind input pins: 2 (data 1, scan 1)" "census block: 20 cells" "CENSUS PASS" -- \
+  python3 scripts/buffer_census.py --level hsb_slice=$census/slice_hold_at_input.v:4 --max-input-hold hsb_slice=2 \
+  --max-block-cells 20
+expect census_over fail "CENSUS FAIL: hsb_slice has 2 hold buffers behind its input pins, over 1" \
+  "CENSUS FAIL: 20 cells in the block, over 19" -- \
+  python3 scripts/buffer_census.py --level hsb_slice=$census/slice_hold_at_input.v:4 --max-input-hold hsb_slice=1 \
+  --max-block-cells 19
+expect census_no_module fail "CENSUS FAIL: no module hsb_top" -- \
+  python3 scripts/buffer_census.py --level hsb_top=$census/slice_hold_at_input.v
 # FOUR-STATE SIMULATION
 # Runs only when make gives the simulator command, with @FILES@ for the file list.
 if [ ${#simulate[@]} -gt 0 ]; then

@@ -82,3 +82,13 @@ reason = "scan flops are swapped after the floorplan and stitched after the firs
 [power]
 mode = "func"
 workload = "test=workload"
+
+# RELEASE 1.2
+# Area and power targets of the recovery, beside the locked limits
+[[goal]]
+figure = "placed_cells"
+max = 30000
+
+[[goal]]
+figure = "power_mw"
+max = 12.5

@@ -17,4 +17,8 @@ fi
 # The file stops cleanly before its second half of nets, so it still parses and leaves those nets bare.
 nets=$(grep -c '^\*D_NET' "$slice_spef")
 awk -v keep=$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' "$slice_spef" > "$out/cut_short.spef"
-echo "no_slice3.v without u_slice3, cut_short.spef with $((nets / 2)) of $nets nets"
+# A SLICE BUDGET THAT THE TOP CANNOT MEET
+ports_sdc=$4
+sed 's/^set input_min_delay .*/set input_min_delay 500/' "$ports_sdc" > "$out/late_budget.sdc"
+grep -q '^set input_min_delay 500$' "$out/late_budget.sdc" || { echo "late_budget.sdc: no input_min_delay in $ports_sdc"; exit 2; }
+echo "no_slice3.v without u_slice3, cut_short.spef with $((nets / 2)) of $nets nets, late_budget.sdc at 500 ps"
