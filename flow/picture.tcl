@@ -12,32 +12,122 @@ if {[info exists ::env(SLICE_LEF)]} {
 read_def $::env(PICTURE_DEF)
 set prefix $::env(PICTURE_PREFIX)
 
-# Cells drawn smaller than a few pixels are left out, so the scale is fixed
-# rather than the width.
-set resolution 0.18
+# DISPLAY
+# Colors and highlights are taken only in GUI mode. Its hidden window has no useful size, so every
+# picture names its area, and a control keeps its setting from one picture to the next.
+foreach control {
+  {Instances/Physical/Fill cell} {Instances/Physical/Welltap} {Instances/Physical/Endcap}
+  {Shape Types/Pins} {Shape Types/Routing/Vias}
+} {
+  gui::set_display_controls $control visible false
+}
+
+# Shapes under five pixels are left out otherwise, which at these scales is most cells and wires.
+gui::set_display_controls {Misc/Detailed view} visible true
+
+# wire colors
+foreach {layer color} {
+  M1 #8090a0 M2 #ff3838 M3 #38c838 M4 #3878ff M5 #e8e8e8 M6 #e048ff M7 #28e0e0
+} {
+  gui::set_display_controls Layers/$layer color $color
+}
+
+# GRID
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_area [list [expr {[$die xMin] / $dbu - 1}] [expr {[$die yMin] / $dbu - 1}] \
+  [expr {[$die xMax] / $dbu + 1}] [expr {[$die yMax] / $dbu + 1}]]
+
+set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
 
-# Display options stay set from one picture to the next, so each picture
-# names all that it changes.
+gui::set_display_controls {Nets/*} visible false
+gui::set_display_controls {Nets/Power} visible true
+gui::set_display_controls {Nets/Ground} visible true
+save_image -resolution $resolution -area $die_area ${prefix}_grid.png
 
 # LAYOUT
-# Cells, macros, pins and blockages; the supply nets would hide the rows.
-save_image -resolution $resolution \
-  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false} \
-  ${prefix}_layout.png
+# macros as outlines
+gui::set_display_controls {Misc/Instances/Pins} visible false
+gui::set_display_controls {Misc/Instances/Blockages} visible false
 
-# GRID
-save_image -resolution $resolution \
-  -display_option {{Nets/Power} true} -display_option {{Nets/Ground} true} \
-  ${prefix}_grid.png
+# signal nets only
+gui::set_display_controls {Nets/*} visible true
+gui::set_display_controls {Nets/Power} visible false
+gui::set_display_controls {Nets/Ground} visible false
 
-# CONGESTION
-# Estimated from the nets' boxes (RUDY), since the router's own map does not
-# travel with a DEF.
-save_image -resolution $resolution \
-  -display_option {{Layers/*} false} -display_option {{Nets/*} false} \
-  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-  ${prefix}_congestion.png
+# At these scales the wires hide the cells, so the cells are drawn over them as a highlight.
+set cell_group 1
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    gui::highlight_inst [$inst getName] $cell_group
+  }
+}
+save_image -resolution $resolution -area $die_area ${prefix}_layout.png
+
+# SPINE
+# slices
+set slices {}
+if {[info exists ::env(SLICE_LEF)]} {
+  set slice_library [file rootname [file tail $::env(SLICE_LEF)]]
+  foreach inst [$block getInsts] {
+    if {[[[$inst getMaster] getLib] getName] eq $slice_library} {
+      lappend slices $inst
+    }
+  }
+}
+if {[llength $slices] == 0} {
+  return
+}
+
+# band between the slice rows
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set bottom [$die yMin]
+set top [$die yMax]
+set west [$die xMax]
+set east [$die xMin]
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box yMax] <= $middle} {
+    set bottom [expr {max($bottom, [$box yMax])}]
+  } else {
+    set top [expr {min($top, [$box yMin])}]
+  }
+  set west [expr {min($west, [$box xMin])}]
+  set east [expr {max($east, [$box xMax])}]
+}
+
+# The rows of the two ends reach well above and below the band, and the area takes them in.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $west || [$box xMin] >= $east} {
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+}
+set spine_area [list [lindex $die_area 0] [expr {$bottom / $dbu}] [lindex $die_area 2] [expr {$top / $dbu}]]
+
+# The scale is fixed, so that the spine pictures of two runs compare side by side.
+set spine_resolution 0.2
+
+# cells
+gui::set_display_controls {Nets/*} visible false
+save_image -resolution $spine_resolution -area $spine_area ${prefix}_spine_cells.png
+
+# routing
+gui::clear_highlights $cell_group
+gui::set_display_controls {Instances/StdCells/*} visible false
+gui::set_display_controls {Nets/*} visible true
+gui::set_display_controls {Nets/Power} visible false
+gui::set_display_controls {Nets/Ground} visible false
+
+# Every layer is drawn in faint white, so that a pixel's brightness counts the wires through it.
+# In full colors the whole band is covered, however loaded.
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  gui::set_display_controls Layers/$layer color #ffffff18
+}
+save_image -resolution $spine_resolution -area $spine_area ${prefix}_spine_routing.png
