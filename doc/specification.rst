@@ -104,7 +104,7 @@ that run along the spine. Counted by the flop pin at the end of each one's chain
 the top's 4,413 hold buffers serve scan inputs and 1,591 data inputs, so more than half
 serve the scan paths between neighbours on different clock branches. In the slice, 793 of the 3,359 hold buffers lie on
 paths from its input pins, whose minimum input delay is 0 against the mean clock arrival
-(see the README's known weaknesses), and the rest inside it. The top's own logic is
+(see Known limits), and the rest inside it. The top's own logic is
 20% over its estimate already at synthesis, mostly in the wide registers of the write
 spine, the result inputs and the retire buffer.
 
@@ -450,9 +450,22 @@ Every register group with an enable is clocked through ``hsb_clock_gate``, an IC
 enable, so an idle SRAM draws no clock power.
 
 The SRAM clock pins stay on the register tree behind their wrappers' clock gates while
-the tree is built, and land within 6 ps of the register mean in the slice and 8 ps in the
-top. Taken off the tree during the build and joined again after it, they came 130 to
-140 ps late at SS.
+the tree is built. Taken off the tree during the build and joined again after it, they came
+130 to 140 ps late at SS.
+
+Once the tree is built, each SRAM's clock gate is moved up it by two buffer levels, so that
+the macro is clocked ahead of the registers that feed it (``flow/clock_advance.tcl``). The
+gate moves with its macro, so the macro never passes its own gate. An SRAM's inputs need
+about 50 ps of hold at every corner, which the registers that write it cannot give from the
+same edge. Two levels put its clock 15 to 50 ps ahead of the register mean. The read data
+gains as much, and the write side gives it up out of a setup slack of several hundred
+picoseconds. The same move was tried on the gates of the top's registers that take the
+slices' results and of its input port registers, and dropped, since it left scan-chain end
+registers 30.8 ps from the mean at SS and moved the mean with them (``runs/top_hold.rst``).
+
+The leaves gather up to 30 sinks within 100 um. The ungated part of the tree reaches only
+the clock gates and about a hundred registers without an enable, which lie far apart, and
+the builder's own clusters gave it a ``BUFx12f`` leaf for about three of them.
 
 The finished layouts' clock reports give these figures at SS, with FF in parentheses:
 
@@ -583,6 +596,66 @@ Crossings between ``clk`` and ``pclk``, and ``rst_n`` and ``presetn`` into their
 synchronizers, are bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``. The synchronizer outputs carry no exception. The slice's port
 budgets are set from the registered boundary.
+
+Repair margins
+~~~~~~~~~~~~~
+
+Layout repairs aim at the limits that sign-off judges and no further:
+
+* Hold is repaired to +11 ps after the clock tree, on global routes and again on the
+  extracted wires of the last stage, 1 ps past the +10 ps that sign-off must show at FF.
+  Only ends that miss it are repaired. The router's default also pads ends that already
+  meet the margin, which at the top's global route added 2,109 buffers for 76 ends.
+* Slew, capacitance and fanout are repaired to the libraries' limits with 5% in hand. The
+  router's crosstalk cure, which sharpens every net into or over a hardened block toward
+  edges of about 70 ps, is off, since no limit of this design asks for it. At the top's
+  global route it added 7,909 buffers.
+* Placement estimates signal wires with the resistance and capacitance of M4 and M5, since
+  the nets long enough to matter are routed on M4 and above. On the 295 longest nets of
+  the top the mean wire delay was 41.6 ps by the platform's average values, 29.4 ps by M4
+  and M5 and 26.5 ps extracted. The timing-driven placer keeps none of the buffers of its
+  own repair, which it made while cells were still heaped.
+
+Slice boundary budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice is built alone, so its constraints must state what the top presents at its
+pins. Setup is budgeted as a share of the period (70% outside for data and handshake
+ports). For hold, the slice's data inputs (``hw_*``, ``desc_*``, ``cfg_*``, ``res_grant``
+and ``rst_n``) have a least input delay of 30 ps. Like every port delay it counts from the
+clock arrival at the slice register nearest the mean, taken early, as ``at_mean_arrival``
+sets it. Up to release 1.1 that delay was 0, which told the slice that a top register
+could change its input at the very edge that captures it. The slice then held every input
+path with buffers of its own, 793 of its 3,359 hold buffers, and four of them sat on its
+worst setup path.
+
+A slice input is always launched by a register of the top, so its earliest change is the
+sum of three parts at FF:
+
+======================================================  =========
+Part (``desc_data[37]`` of ``u_slice0``, the earliest)  ps
+======================================================  =========
+clock to output of the top's launching register         24.5
+repeater and inverter on the top's wire                 18.5
+top leaf against the slice's reference, early           -7.7
+wire inside the slice to its first cell                 -1.3
+earliest change                                         34.0
+======================================================  =========
+
+These are the flat timing at FF of the first layout of this release, built with the
+scripts of release 1.1 (commit 353ce95). The earliest change over all four copies and
+every data input is 34.0 ps at FF and 74.0 ps at SS. The budget is 30 ps, the FF figure
+less 4 ps for the next layout of the top, and it holds at both corners since one delay
+serves both. The budget binds the top in turn. The slice's timing view, written from its
+routed layout, carries a hold arc at each input that reflects the budget, so the top's
+hold repair keeps every input at or after it. The flat timing of both levels at FF
+(``make flat-timing``) is the proof. It measures the earliest change behind every data
+input of every copy in the same frame and fails where it comes before the budget, and its
+hold slack across the boundary must be at least +10 ps.
+
+The scan inputs keep a least delay of 0, since they come straight from the top's own scan
+ports. Outputs keep a least delay of 0 as well: the top's capture registers are repaired
+against the slice's view, which states the slice's own clock to output.
 
 After routing, with extracted parasitics at SS and FF, the slice has 18.3 ps of setup
 slack and 14.6 ps of hold slack, and the top 98.4 ps and 14.2 ps (the finished layouts'
@@ -754,7 +827,12 @@ Test
 ----
 
 The block has full scan with chains of at most 500 flops, balanced by location and stitched
-after the first global placement. Scan flops have only an inverted output, so a chain
+after the first global placement. Once the clock tree is built, each chain is walked again
+with its own flops and its last flop kept: the flops of one clock leaf follow each other,
+nearest first, and the leaves follow the order of the first walk. Neighbours on different
+leaves see the skew between branches, which left a third of the top's flops with a hold
+buffer on their scan input in release 1.1. The stitch report is written again with the new
+order, which the scan flush follows. Scan flops have only an inverted output, so a chain
 inverts at every flop. Each slice brings its own 18 chains to its ``scan_in`` and
 ``scan_out`` ports, and the top passes them to its own ports. The APB domain shifts on
 ``pclk`` in chains of its own, so no chain crosses a clock domain and no lockup latch is
@@ -850,3 +928,41 @@ keeps the second tree off the first one's path. In a trial that gated each bit, 
 setup slack at SS fell from +98.4 ps to -66.8 ps. With the root gated, the flow's extracted
 timing puts the descriptor paths through the comparator at +75.4 ps and the new read leg at
 +60.4 ps, the worst of the design, so no repair was needed.
+
+Known limits
+------------
+
+The signed-off releases 1.0 and 1.1 keep the limits and weaknesses below. Each names the
+record that shows it.
+
+* The cell count is the one target that both releases miss. The final layout has 171,001
+  cells in release 1.0 and 171,102 in release 1.1, against the plan's estimate of about
+  111,000 (+54%). Synthesis is 8% over the plan and layout adds another 43%, nearly all
+  buffers, and 23,614 of the top's final cells are buffers (Levels, clocks and modes gives
+  the breakdown and its causes). Nothing was padded or cut to reach a count, and the plan's
+  estimate was not changed (``runs/releases.rst``).
+* The slice's inputs have a minimum input delay of 0 against the mean clock arrival,
+  although every one is launched by a top register through spine wire. Hold repair
+  therefore buffers the input paths, and 793 of the slice's 3,359 hold buffers lie behind
+  its input pins. The slice's worst setup path (``hw_data[233]`` to
+  ``u_bank.write_data[233]``, +20.5 ps at SS) runs through four hold buffers. Both releases
+  leave it as it is, for a later area and power change (``runs/signoff_fourth.rst``).
+* The bench checks the 8-cycle rule of a ``VXLAN_PORT2`` write only against the write's
+  completion as the APB port sees it, so a value taken 12 to 16 cycles late would pass
+  (``runs/eco_vxlan_port2.rst``).
+* In the floorplan estimate the top grid at the slices' pins is only 0.05 points inside its
+  1.9% share (1.848%), and the M8 and M9 mesh is already at the kit's width and spacing
+  limits (IR budget, ``runs/signoff_fourth.rst``).
+* The estimate's region caps rest on the top's workload run of commit 838eb44, in which the
+  west end drew 4.0 times its placed share against a cap of 4.5 times (IR budget,
+  ``runs/signoff_third.rst``).
+* Some mutants survive: in the slice 3 of 30 and 2 of 20, in the top 3 of 30 and 3 of 20,
+  the same in release 1.1. Each is argued unobservable, and none was removed by a change to
+  the design (``runs/mutants.rst``).
+* Sign-off's DRC covers the windows that it draws, not the whole die. The SRAMs are black
+  boxes in DRC and LVS, and their timing views are typical only (``runs/signoff_second.rst``).
+* The scan flush is zero-delay and runs in shift mode only, so capture is not simulated.
+  Flat timing checks setup and hold, not slew or capacitance (``runs/own_checks.rst``).
+* Sign-off's own utilization figure for the slice (72.8%) counts cells over the core
+  without the macros. The plan's figure, which the target check uses, counts cells, taps
+  and macros (53.8% placed, ``runs/own_checks.rst``).
