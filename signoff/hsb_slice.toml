@@ -8,34 +8,37 @@ gds = "build/hsb_slice/final/hsb_slice.gds"
 
 # PORT BUDGETS
 # Both sides of the boundary are registered, so the top keeps 70% of the period for its flop and up to
-# 200 um of spine wire; the scan ports pass straight through the top and keep half.
+# 200 um of spine wire; the scan ports pass straight through the top and keep half. A data input
+# changes no sooner than 30 ps, 3% of the mission period, after the edge that the budgets count from:
+# the top's launching register, wire and clock offset give at least that (the specification's slice
+# boundary budget). The scan inputs assume no such delay.
 [[timing.port]]
 name = "*"
-input_pct = [0, 50]
+input_pct = [3, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-input_pct = [0, 70]
+input_pct = [3, 70]
 
 [[timing.port]]
 name = "hw_*"
-input_pct = [0, 70]
+input_pct = [3, 70]
 
 [[timing.port]]
 name = "cfg_*"
-input_pct = [0, 70]
+input_pct = [3, 70]
 
 [[timing.port]]
 name = "desc_*"
-input_pct = [0, 70]
+input_pct = [3, 70]
 output_pct = [0, 70]
 
 [[timing.port]]
 name = "res_*"
-input_pct = [0, 70]
+input_pct = [3, 70]
 output_pct = [0, 70]
 
 [[timing.port]]
