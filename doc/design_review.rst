@@ -366,3 +366,78 @@ The reading found no fault in the timing of the longest top wires after the chan
 clock tree's arrival at the slices and port registers, the pin sides and edge capacity, the
 channel widths, the M6 reservation, the bump checkerboard or the slice's utilization
 arithmetic. The flat timing and the top's whole sign-off run cover the first two.
+
+Review of the release 1.2 layout change
+---------------------------------------
+
+The layout change of release 1.2 sets a least input delay of 30 ps on the slice's data
+inputs, repairs hold to +11 ps and only where it misses, walks the scan chains again by
+clock leaf, and moves clock gates up the built tree. It changes the plan's timing budgets,
+so it was reviewed on the same terms, by a reader given only the requirements, the
+specification and the change to the constraints and layout scripts. The change then still
+moved the gates of the top's result and input port registers, which F4 and the record of
+``runs/top_hold.rst`` dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Hold aimed at +11 ps. Release 1.1 lost 1.3 to 1.4 ps of hold between the layout's
+       estimated wires and sign-off, which from +11 leaves about 9.6 ps at FF, below the
+       +10 ps target.
+     - high
+     - Fixed. Both levels repair hold again on their extracted wires in the last layout
+       stage, now to +12.5 ps, which also covers the 1.2 ps by which sign-off's one-corner
+       sessions read the ingress ports lower than the flow's two-corner session.
+     - closing run, hold at FF in both modes at both levels (``runs/signoff_sixth.rst``)
+   * - F2
+     - The budget's 34.0 ps compares early arrivals. In the hold check the slice's capture
+       clock is late, and flat timing derates the top's part of the clock path to the
+       slice as well, less the part it shares with the launching register. Unless that
+       shared part is at least 60 ps, the derate exceeds the 4 ps reserve, and an input
+       repaired to +11 ps in the slice alone could come out near +4.5 ps flat.
+     - high
+     - No change to the budget. The derate acts on the clock paths that flat timing sees
+       in full, so its hold slack across the boundary is the measure, and it must be at
+       least +10 ps. The worst path from the top into a slice was +27.0 ps at FF on the
+       first layout with the budget, since the top presents more than the budget.
+     - ``make flat-timing`` (hold from the top into the slices, ``runs/signoff_sixth.rst``)
+   * - F3
+     - The top's repair against the slice's view keeps an input only as late as the
+       slice needs, not at the 30 ps budget, so an input with slack to spare inside the
+       slice may change sooner with hold met, and a moved capture gate could launch a
+       slice input earlier.
+     - medium
+     - The budget check in flat timing fails on any input that changes before 30 ps,
+       whether hold is met or not, so such a layout is seen. The gate moves that could
+       reach a slice input were dropped.
+     - ``make flat-timing`` (earliest change behind every data input), ``make cases-flat``
+       (a budget of 500 ps must fail)
+   * - F4
+     - Moving every input port register of the top one buffer level up puts registers at
+       the mean 16 to 36 ps early at SS, against the rule of 30 ps for port registers, and
+       moves the mean with them.
+     - high
+     - Fixed: the top's input port and result capture gates are no longer moved; only the
+       SRAMs' gates are.
+     - closing run, clocks check at SS and FF
+   * - F5
+     - The chain walk counts any output port that a flop reaches through buffers as a
+       scan load, so a port register whose output buffer drives a data port would stop the
+       clock tree stage with two loads.
+     - medium
+     - Fixed: only the chain's ``scan_out`` ports count.
+     - clock tree stage of both levels ("scan reorder: 18 chains"), ``make scan-flush``
+   * - F6
+     - A moved gate adds a wire to a net one or two levels up, sized for its own subtree,
+       and no clock repair follows.
+     - low
+     - No change. The SRAM gates are the only moved sinks, one ICG pin each, and the
+       clock reports of the last stage and sign-off's slew check judge the result.
+     - clock reports of the last layout stage, sign-off's clocks check

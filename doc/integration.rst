@@ -252,34 +252,55 @@ functional ECO, which adds ``VXLAN_PORT2`` at offset 0x014 (reset 8472, the Linu
 VXLAN port). The outer pass then takes UDP traffic to either VXLAN port as VXLAN. In release
 1.0 an access to 0x014 ends with ``apb_pslverr``. With both ports equal, release 1.1
 behaves as release 1.0, so software that never writes 0x014 sees one difference: traffic to
-port 8472 is tunneled after reset. Ports, pins, outline, bumps, grid and the slices are
-unchanged, and the ECO moved no cell. The hand-off views compare as follows:
+port 8472 is tunneled after reset. ``runs/releases.rst`` keeps how the views of release 1.1
+compared with release 1.0's.
+
+Release 1.2 has release 1.1's function, now in the RTL, on a new layout of both levels
+with about a fifth fewer cells (``runs/signoff_sixth.rst``). The outline, every pin's
+place, layer and side, the grid and the bump sites are those of release 1.1, since the
+floorplan, pin and grid scripts did not change. The hand-off views compare as follows:
 
 =============================================  =============================================
-View                                           Release 1.1 against release 1.0
+View                                           Release 1.2 against release 1.1
 =============================================  =============================================
-``hsb_top.lef``, bump plan, ``hsb_top.bumps``  identical
-slice netlist and parasitics                   identical (the slices are release 1.0's)
-floorplan IR estimates                         identical
-``hsb_top.gds``, ``hsb_top.v``,                101 cells added (the register, its decode
-``hsb_top.spef``                               and read leg, the second comparator), 199
-                                               nets routed again
-``hsb_top_ss.lib``, ``_tt``, ``_ff``           new figures: the minimum period of ``clk`` at
-                                               SS rises by 37.9 ps with the new read path,
-                                               and ``apb_prdata`` clock to output moves by up
-                                               to 6.5 ps at SS and 2.7 ps at FF; every other
-                                               arc moves by less
-``hsb_top.func.sdc``, ``hsb_top.shift.sdc``    the same budgets; the reference register of
-                                               the mean clock arrival is another flop
-routed IR report                               the same drop (0.615% VDD, 0.681% VSS)
+``hsb_top.lef``                                identical to the abstract that release 1.1's
+                                               scripts write from the same RTL's layout
+                                               (commit 353ce95): outline, pins, M1 to M7
+                                               closed, M8 and M9 supply pins at the sites
+bump plan, ``hsb_top.bumps.toml``              identical (the plan of the same comparison,
+                                               and the feed points' file is unchanged)
+``hsb_top.gds``, ``hsb_top.v``,                new layout of both levels: new placement,
+``hsb_top.spef``, ``hsb_slice.v``,             clock trees and routing, and the slices'
+``hsb_slice.spef``                             least input delay of 30 ps
+``hsb_top_ss.lib``, ``_tt``, ``_ff``           new figures, see below
+``hsb_top.func.sdc``, ``hsb_top.shift.sdc``    the same budgets, counted from another
+                                               reference register
+floorplan IR estimates, routed IR report       new figures (``runs/signoff_sixth.rst``)
 =============================================  =============================================
+
+The timing views move because both clock trees and the repeaters between the pins and
+their registers are new. Against the views that release 1.1's scripts write from the same
+RTL's layout (commit 353ce95), the largest changes over each table, at SS and FF, are:
+
+=======================================  ======================  ======================
+Arc                                      SS (ps)                 FF (ps)
+=======================================  ======================  ======================
+``clk`` to ``md_data``, late             -40.8 to +261.1         -45.7 to +97.3
+setup of ``rx_axis_tdata`` to ``clk``    -179.1 to +32.4         -90.5 to +12.2
+hold of ``rx_axis_tdata`` to ``clk``     -21.7 to +166.2         -7.9 to +81.9
+setup of ``apb_pwdata`` to ``pclk``      -107.2 to -51.4         -43.3 to -17.5
+=======================================  ======================  ======================
+
+The large values lie at the tables' far corners (slowest input slew, largest load). At the
+constraints' own drive and load every port still meets its budget (400 ps ingress, 450 ps
+metadata, 4 ns APB) in sign-off.
 
 Hand-off views
 --------------
 
-``make handoff`` puts every view of release 1.1 into ``build/release-1.1/handoff/`` with a
-manifest that names the commit and each file's SHA-256. ``make handoff-1.0`` builds release
-1.0's views in ``build/release-1.0/handoff/`` in the same way. The views are made from the routed and repaired databases
+``make handoff`` puts every view of release 1.2 into ``build/release-1.2/handoff/`` with a
+manifest that names the commit and each file's SHA-256. A checkout of an earlier release's
+commit builds that release's views in the same way. The views are made from the routed and repaired databases
 after the sign-off runs, since the IR reports come from them.
 
 ===========================  ==================================================================

@@ -68,45 +68,30 @@ Name           Kind         Notes
 =============  ===========  ==============================================================
 
 The plan estimated 24,000 cells for a slice and 15,000 for the top's own logic, about
-111,000 for the block. The built design misses these estimates by 54% in its final
-layout. Synthesis counts are sign-off's ``synth_cells``; placed and final counts are the
-layout's DEF without fillers, taps and macros (release 1.0, build of commit 7ef1c48):
+111,000 for the block, before ``LANES`` was set. With ``LANES = 3`` synthesis gives 25,413
+cells a slice and 18,091 at the top, and layout adds the buffers that the clock tree, the
+ports, the buses and the hold checks need. The corrected plan counts those, as release 1.2
+builds them (counts of the final netlists by the step that added each cell,
+``make census``, closing run of release 1.2):
 
-========================  ==========  ==========  ==========  ==========
-Level                     Planned     Synthesis   Placed      Final
-========================  ==========  ==========  ==========  ==========
-``hsb_slice``             24,000      25,411      28,448      32,253
-``hsb_top``, own logic    15,000      18,023      28,211      41,989
-block                     111,000     119,667     142,003     171,001
-========================  ==========  ==========  ==========  ==========
+=============================================  ==============  ==============
+Cells                                          ``hsb_slice``   ``hsb_top``
+=============================================  ==============  ==============
+synthesis (``LANES = 3``)                      25,413          18,091
+port buffers, one a port                       664             1,072
+clock tree                                     336             385
+slew, capacitance and length repair            1,204           1,882
+setup repair, buffers                          477             1,513
+hold repair                                    235             1,113
+corrected plan, rounded up                     28,500          24,500
+first estimate                                 24,000          15,000
+=============================================  ==============  ==============
 
-The ECO of release 1.1 adds 101 cells to the top (42,090). The growth after synthesis is
-almost all buffers that repair inserts:
-
-=================================================  =============  ===========
-Cells in the final layout                          ``hsb_slice``  ``hsb_top``
-=================================================  =============  ===========
-synthesized logic and flops                        24,718         18,159
-port buffers                                       625            684
-clock tree buffers                                 453            440
-slew, capacitance, fanout and wire-length repair   21             9,615
-setup repair, buffers                              2,499          8,462
-setup repair, restructured gates                   578            216
-hold repair                                        3,359          4,413
-=================================================  =============  ===========
-
-At the top, setup repair already placed 8,664 buffers by the end of placement, on the
-spine's wide buses between the SRAMs, the write spine and the slices, which the timing plan
-names as critical. Slew and capacitance repair added only 529 by then and about 9,100 after
-the clock tree and global routing, once wires were known: 628 on the scan enable's tree,
-about 1,000 behind ports and scan inputs, and the rest on logic nets and register outputs
-that run along the spine. Counted by the flop pin at the end of each one's chain, 2,337 of
-the top's 4,413 hold buffers serve scan inputs and 1,591 data inputs, so more than half
-serve the scan paths between neighbours on different clock branches. In the slice, 793 of the 3,359 hold buffers lie on
-paths from its input pins, whose minimum input delay is 0 against the mean clock arrival
-(see Known limits), and the rest inside it. The top's own logic is
-20% over its estimate already at synthesis, mostly in the wide registers of the write
-spine, the result inputs and the retire buffer.
+The block's corrected plan is 138,500 cells (four slices and the top), against the first
+estimate of 111,000. Release 1.1 placed 171,102, of which about 33,000 were buffers that a
+wrong estimate or a late repair had added (``runs/top_repeaters.rst``, ``runs/top_hold.rst``,
+``runs/slice_input_hold.rst``). Repair also rebuilds some synthesized gates, so the census
+counts a few as restructured rather than synthesized.
 
 The slices are ``u_slice0`` (north-west) and ``u_slice1`` (north-east), placed R0, and
 ``u_slice2`` (south-west) and ``u_slice3`` (south-east), placed MX, so that every slice has

@@ -134,3 +134,28 @@ Level           Planned   Synthesis   Placed    Final
 ``hsb_top``     15,000    18,023      28,211    41,989 (42,090 in release 1.1)
 block           111,000   119,667     142,003   171,001 (171,102 in release 1.1)
 ==============  ========  ==========  ========  ==========================================
+
+Views of release 1.1 against release 1.0
+----------------------------------------
+
+Ports, pins, outline, bumps, grid and the slices were unchanged, and the ECO moved no cell.
+The hand-off views compared as follows:
+
+=============================================  =============================================
+View                                           Release 1.1 against release 1.0
+=============================================  =============================================
+``hsb_top.lef``, bump plan, ``hsb_top.bumps``  identical
+slice netlist and parasitics                   identical (the slices are release 1.0's)
+floorplan IR estimates                         identical
+``hsb_top.gds``, ``hsb_top.v``,                101 cells added (the register, its decode
+``hsb_top.spef``                               and read leg, the second comparator), 199
+                                               nets routed again
+``hsb_top_ss.lib``, ``_tt``, ``_ff``           new figures: the minimum period of ``clk`` at
+                                               SS rises by 37.9 ps with the new read path,
+                                               and ``apb_prdata`` clock to output moves by up
+                                               to 6.5 ps at SS and 2.7 ps at FF; every other
+                                               arc moves by less
+``hsb_top.func.sdc``, ``hsb_top.shift.sdc``    the same budgets; the reference register of
+                                               the mean clock arrival is another flop
+routed IR report                               the same drop (0.615% VDD, 0.681% VSS)
+=============================================  =============================================

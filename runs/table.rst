@@ -129,6 +129,38 @@ top    ECO routed, root gated           +60.4     0         +13.3      n/a      
 The ECO needed no repair. Its whole sign-off gave +82.7 ps and +12.6 ps
 (``eco_vxlan_port2.rst``).
 
+Release 1.2, commit 353ce95 against the closing run (4 threads, 8 for detailed routing)
+---------------------------------------------------------------------------------------
+
+Columns as above. The first layout of release 1.2 was built with release 1.1's scripts on
+the folded RTL (commit 353ce95); the closing run's layout is that of the release commit
+(``signoff_sixth.rst``), the same as trial 12 to the byte. Hold on global routes is before
+their repair. The trials in between are in ``slice_input_hold.rst``, ``top_hold.rst``,
+``top_repeaters.rst`` and ``power.rst``.
+
+=====  =================================  ========  ========  =========  ========  =====  ========
+Level  Stage                              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells
+=====  =================================  ========  ========  =========  ========  =====  ========
+slice  353ce95, clock tree                +15.3     0         +14.8      n/a       n/a    n/a
+slice  353ce95, global route, repaired    +15.3     0         +15.0      8 / 0     n/a    n/a
+slice  353ce95, routed and repaired       +18.3     0         +14.6      n/a       0      32,253
+top    353ce95, clock tree                +73.9     0         +15.0      n/a       n/a    n/a
+top    353ce95, global route, repaired    +83.5     0         +15.0      29 / 0    n/a    n/a
+top    353ce95, routed and repaired       +92.4     0         +14.5      n/a       0      41,776
+slice  release 1.2, clock tree            +32.4     0         +11.0      n/a       n/a    n/a
+slice  release 1.2, global route          -151.3    -9,967    +1.9       n/a       n/a    n/a
+slice  release 1.2, repaired              +23.9     0         +11.1      8 / 0     n/a    n/a
+slice  release 1.2, routed and repaired   +33.0     0         +12.6      n/a       0      28,266
+top    release 1.2, clock tree            +74.7     0         +11.0      n/a       n/a    n/a
+top    release 1.2, global route          +22.5     0         -11.0      n/a       n/a    n/a
+top    release 1.2, repaired              +109.1    0         +11.1      30 / 0    n/a    n/a
+top    release 1.2, routed and repaired   +123.4    0         +12.7      n/a       0      24,330
+=====  =================================  ========  ========  =========  ========  =====  ========
+
+The slice's setup on its first global routes, -151.3 ps, is the price of estimating wires
+at M4 and M5 values, which the global routes then correct; the repair on them closes it
+with 23.9 ps to spare, and the routed slice ends at +33.0 ps.
+
 Sign-off runs
 -------------
 
@@ -136,4 +168,5 @@ See ``signoff_first.rst`` for the whole runs of both levels on the turned banks 
 ``signoff_second.rst`` for those on the upright banks, ``signoff_third.rst`` for the
 release run of commit 838eb44, ``signoff_fourth.rst`` for the closing run and the release
 runs of commit f1279cc, and ``signoff_fifth.rst`` for the closing run of release 1.1 and its
-release run, with their excerpts.
+release run, with their excerpts, and ``signoff_sixth.rst`` for the closing run of release
+1.2 and its release runs.
