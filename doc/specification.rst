@@ -442,8 +442,8 @@ Once the tree is built, each SRAM's clock gate is moved up it by two buffer leve
 the macro is clocked ahead of the registers that feed it (``flow/clock_advance.tcl``). The
 gate moves with its macro, so the macro never passes its own gate. An SRAM's inputs need
 about 50 ps of hold at every corner, which the registers that write it cannot give from the
-same edge. Two levels put its clock 15 to 50 ps ahead of the register mean. The read data
-gains as much, and the write side gives it up out of a setup slack of several hundred
+same edge. Two levels put its clock 45 to 54 ps ahead of the register mean in the slice and
+21 to 80 ps at the top, at SS (12 to 50 ps at FF). The read data gains as much, and the write side gives it up out of a setup slack of several hundred
 picoseconds. The same move was tried on the gates of the top's registers that take the
 slices' results and of its input port registers, and dropped, since it left scan-chain end
 registers 30.8 ps from the mean at SS and moved the mean with them (``runs/top_hold.rst``).
@@ -458,16 +458,16 @@ The finished layouts' clock reports give these figures at SS, with FF in parenth
 Figure                              ``hsb_slice``    ``hsb_top``      ``hsb_top``
                                     ``clk``          ``clk``          ``pclk``
 ==================================  ===============  ===============  ===============
-registers                           7,111            7,144            87
-insertion delay, register mean      196.9 (118.3)    344.2 (213.3)    183.0 (114.4)
-register skew                       12.4 (13.5)      23.5 (32.5)      6.8 (5.7)
-port registers, farthest from mean  7.4 (7.8)        11.6 (18.6)      5.2 (3.4)
-worst clock pin slew                44.6             41.1             30.1
+registers                           7,111            7,160            87
+insertion delay, register mean      201.3 (120.9)    397.0 (247.2)    210.4 (130.4)
+register skew                       20.7 (18.1)      37.3 (27.5)      17.4 (12.8)
+port registers, farthest from mean  10.8 (8.7)       21.0 (17.1)      12.7 (7.1)
+worst clock pin slew                43.6             43.7             26.8
 ==================================  ===============  ===============  ===============
 
-Times are in ps, from the closing run (``make signoff`` at commit f1279cc). The slices'
-``clk`` pins are reached 183.4 to 187.8 ps ahead of the top's register mean at SS (108.5 to
-113.0 ps at FF), which the slices' own insertion delay makes up.
+Times are in ps, from the closing run of release 1.2. The slices' ``clk`` pins are reached
+189.1 to 191.5 ps ahead of the top's register mean at SS (113.7 to 116.4 ps at FF), which
+the slices' own insertion delay makes up.
 
 Resets
 ------

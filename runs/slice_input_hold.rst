@@ -54,6 +54,10 @@ classes (chains by clock leaf, hold repair of misses only, no early placer buffe
 last one also moved the SRAM clocks. The closing run's figures are in
 ``signoff_sixth.rst``.
 
+The slice before and after the recovery is drawn in ``pictures/hsb_slice_layout_before.png``
+and ``pictures/hsb_slice_layout_after.png`` (cells in yellow, signal wires by layer); at this
+scale the 3,359 hold buffers that went are spread too thinly to stand out.
+
 The scan inputs keep a least delay of 0: they come straight from the top's scan ports, and
 their 33 to 37 hold buffers stay within the target of 80.
 

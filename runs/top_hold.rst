@@ -59,6 +59,11 @@ Trial 4 held the chain walk and the repair of misses only, trial 8 added the SRA
 and the slice's 30 ps budget, and the closing run (``signoff_sixth.rst``) also clusters
 the tree's leaves (``power.rst``).
 
+The spine before and after, cells and wire density, is in
+``pictures/hsb_top_spine_cells_before.png``, ``..._after.png`` and
+``pictures/hsb_top_spine_routing_before.png``, ``..._after.png``; the hold buffers that went
+lay mostly in the dense bands of the ingress and completion registers.
+
 Tried and dropped
 -----------------
 
