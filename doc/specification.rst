@@ -583,7 +583,7 @@ synchronizers, are bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency`` 
 budgets are set from the registered boundary.
 
 Repair margins
-~~~~~~~~~~~~~
+~~~~~~~~~~~~~~
 
 Layout repairs aim at the limits that sign-off judges and no further:
 
@@ -642,13 +642,13 @@ The scan inputs keep a least delay of 0, since they come straight from the top's
 ports. Outputs keep a least delay of 0 as well: the top's capture registers are repaired
 against the slice's view, which states the slice's own clock to output.
 
-After routing, with extracted parasitics at SS and FF, the slice has 18.3 ps of setup
-slack and 14.6 ps of hold slack, and the top 98.4 ps and 14.2 ps (the finished layouts'
-timing reports, closing run at commit f1279cc). Sign-off gives the slice 20.5 ps and
-13.6 ps and the top 106.4 ps and 13.7 ps, in both modes. Our flat timing across the
-hierarchy, with each level's final netlist and parasitics, gives 39.8 ps of setup slack at
-SS, inside the slices' walk, and 14.2 ps of hold slack at FF. Hold inside a slice is the same flat as alone, because the
-top's tree reaches the four slices' clock pins within 6 ps of each other.
+After routing, with extracted parasitics at SS and FF, the slice has 33.0 ps of setup
+slack and 12.6 ps of hold slack, and the top 123.4 ps and 12.7 ps (the finished layouts'
+timing reports of release 1.2's closing run). Sign-off gives the slice 37.4 ps and 11.4 ps
+and the top 131.1 ps and 10.2 ps, in both modes. Our flat timing across the hierarchy, with
+each level's final netlist and parasitics, gives 48.2 ps of setup slack at SS and 12.6 ps
+of hold slack at FF between registers, and every slice data input changes 42.7 ps or more
+after its budget's edge at FF.
 
 Power
 -----

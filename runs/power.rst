@@ -12,15 +12,15 @@ Breakdown of the slice
 =====================================  ==========  ==========  ==========  ==========
 mW on the workload run                 353ce95     trial 4     trial 10    closing run
 =====================================  ==========  ==========  ==========  ==========
-SRAMs (4.0 mW each, and their views)   10.228      10.227      10.227      CLOSING
-clock tree buffers                     0.840       1.004       0.830       CLOSING
-flops                                  0.819       0.815       0.814       CLOSING
-logic of synthesis                     0.357       0.371       0.364       CLOSING
-timing and slew repair buffers         0.288       0.287       0.291       CLOSING
-port buffers                           0.065       0.110       0.112       CLOSING
-clock gates                            0.074       0.079       0.105       CLOSING
-hold buffers                           0.061       0.033       0.006       CLOSING
-slice, sign-off's power_mw             12.732      12.925      12.749      CLOSING
+SRAMs (4.0 mW each, and their views)   10.228      10.227      10.227      10.227
+clock tree buffers                     0.840       1.004       0.830       0.831
+flops                                  0.819       0.815       0.814       0.814
+logic of synthesis                     0.357       0.371       0.364       0.364
+timing and slew repair buffers         0.288       0.287       0.291       0.291
+port buffers                           0.065       0.110       0.112       0.112
+clock gates                            0.074       0.079       0.105       0.105
+hold buffers                           0.061       0.033       0.006       0.006
+slice, sign-off's power_mw             12.732      12.925      12.749      12.749
 =====================================  ==========  ==========  ==========  ==========
 
 The SRAMs are four fifths of the slice: 8.0 mW that the specification states, 2.0 mW of
@@ -57,4 +57,29 @@ the SRAMs' 10.23 mW and the 2.5 mW of logic, whose largest parts, the clock tree
 flops, serve gates and registers that the RTL sets. The target is listed in
 ``signoff/pending`` with this figure.
 
-CLOSING_TOP
+Breakdown of the top
+--------------------
+
+The closing run gave 72.70 mW for the block: the four slices at 12.75 mW each from their
+own run and 21.70 mW of the top's own, against 22.57 mW in release 1.1 (73.50 mW less four
+slices at 12.73 mW).
+
+=====================================  ==========
+mW of the top's own, closing run       mW
+=====================================  ==========
+SRAMs (10.0 mW stated, and views)      15.012
+flops                                  2.728
+clock tree buffers                     1.963
+slew repair buffers                    0.618
+logic of synthesis                     0.566
+port buffers                           0.284
+setup repair buffers                   0.230
+clock gates                            0.211
+hold buffers                           0.091
+=====================================  ==========
+
+The SRAMs are 69% of the top's own power. The flops' share sits in the data path that
+moves every packet (the ingress registers 0.45 mW, the write spine's output registers
+0.43 mW, its west and east registers 0.45 mW, completion and retire 0.70 mW). The 17,400
+cells that went saved 0.87 mW at the top, and the block stays at 72.7 mW against the
+target of 71.5 mW, also listed in ``signoff/pending``.

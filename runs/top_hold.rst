@@ -50,8 +50,8 @@ Fixes
 =====================================  ============  ==========  ==========  ============
 Figure (final layout)                  353ce95       trial 4     trial 8     closing run
 =====================================  ============  ==========  ==========  ============
-slice hold buffers                     3,359         784         213         CLOSING
-top hold buffers                       5,356         1,905       1,726       CLOSING
+slice hold buffers                     3,359         784         213         235
+top hold buffers                       5,356         1,905       1,726       1,113
 top scan inputs short after the tree   1,483         119         n/a         n/a
 =====================================  ============  ==========  ==========  ============
 

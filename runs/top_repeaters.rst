@@ -42,10 +42,10 @@ Fixes
 =========================================  ===========  ===========  ===========
 Top, final layout                          353ce95      trial 4      closing run
 =========================================  ===========  ===========  ===========
-setup repair buffers (``rebuffer``)        8,601        1,539        CLOSING
-slew, capacitance and length repair        8,201        1,827        CLOSING
-all cells                                  41,776       25,174       CLOSING
-setup at SS, layout's last stage           +92.4 ps     +88.7 ps     CLOSING
+setup repair buffers (``rebuffer``)        8,601        1,539        1,513
+slew, capacitance and length repair        8,201        1,827        1,882
+all cells                                  41,776       25,174       24,330
+setup at SS, layout's last stage           +92.4 ps     +88.7 ps     +123.4 ps
 =========================================  ===========  ===========  ===========
 
 Trial 4 held the changes of this class and the chain walk. The spine's cells before and
