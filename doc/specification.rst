@@ -941,9 +941,10 @@ record that shows it.
 * The estimate's region caps rest on the top's workload run of commit 838eb44, in which the
   west end drew 4.0 times its placed share against a cap of 4.5 times (IR budget,
   ``runs/signoff_third.rst``).
-* Some mutants survive: in the slice 3 of 30 and 2 of 20, in the top 3 of 30 and 3 of 20,
-  the same in release 1.1. Each is argued unobservable, and none was removed by a change to
-  the design (``runs/mutants.rst``).
+* Some mutants survive: in release 1.2 the slice 4 of 30 and 2 of 20 in the closing run
+  (3 of 30 in its release run, which set one aside), the top 3 of 30 and 3 of 20. Each is
+  argued unobservable, the new one in the slice from the RTL alone, since the bench is
+  locked; none was removed by a change to the design (``runs/mutants.rst``).
 * Sign-off's DRC covers the windows that it draws, not the whole die. The SRAMs are black
   boxes in DRC and LVS, and their timing views are typical only (``runs/signoff_second.rst``).
 * The scan flush is zero-delay and runs in shift mode only, so capture is not simulated.

@@ -14,6 +14,16 @@ and the malformed and short-frame runs two outer headers and one packet that the
 coverage had missed. Mutants were run again at both levels on that bench. The draw, the
 figures and the survivors are the same as above.
 
+Release 1.2's closing run (``signoff_sixth.rst``) drew from the new netlists. The top caught
+27 of 30 and 17 of 20 with the same six survivors. The slice caught 26 of 30 and 18 of 20:
+the five survivors above and a new one, number 17, within the bar of 85%. Sign-off's
+analysis of what that mutant changes left an empty log in the closing run
+(``mutants/proofs/spread17.log``), so it stayed a survivor. In the slice's release run on
+the same tree the same analysis ended in 6 seconds with "Property proved", and set it aside
+("27 of 30 caught (0 others proved equivalent, 1 set aside)"). The bench is locked in this
+release and was not changed for it; the reason below was worked out from the RTL, and the
+mutant was not applied by hand to a scratch copy.
+
 Slice
 -----
 
@@ -22,6 +32,8 @@ Number   Draw     Change                                            Why the port
 =======  =======  ================================================  ========================
 4        all      ``hsb_lane_fetch.v:205``, the last partial        see (a)
                   beat's byte mask lost
+17       all      ``hsb_lane_walk.v:163``, bit 0 of                 see (j)
+                  ``vlans_after`` stuck at 0 (release 1.2)
 26       all      ``hsb_result_mux.v:80``, ``send`` without the     see (b)
                   order count check
 27       all      ``hsb_lane_walk.v:330``, a status constant bit    see (c)
@@ -106,5 +118,13 @@ Reasons
 (i) The extra pulses reload registers that the real start reloads anyway (lines 304-342
     and ``record_init``), and the fetch reacts to ``walk_init`` only when its window is
     already ready (``hsb_lane_fetch.v:131-133``).
+
+(j) ``vlans`` counts the VLAN headers taken in one walk and is cleared at ``walk_init``
+    (lines 328 and 337). A header becomes a VLAN only while ``vlan_allowed`` holds
+    (line 177), which is false once ``vlans_after`` is 2, so the walk is at a VLAN header
+    only with ``vlans`` at 0 or 1, and ``vlans`` never passes 2. ``vlans_after`` therefore
+    stays within 0 to 2, and the mutant, which reads 3 as 2, differs from the RTL only in a
+    state that no walk reaches. Sign-off's own proof of equivalent mutants did not settle
+    it.
 
 Sign-off draws each mutant in one instance. The scratch copies mutated every instance.
