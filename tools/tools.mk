@@ -65,6 +65,10 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in \
 # FOUR-STATE SIMULATION
 # $(1) file list, $(2) bench top, $(3) seed, $(4) more words
 four_state = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
+# The same on netlists, without their cells' timing checks: synthesized ones, and final ones on THREADS
+# threads
+four_state_netlist = $(POPPY) sim -f $(1) --top $(2) --seed $(3) -nospecify
+four_state_final = $(POPPY) sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(THREADS)
 
 # SCAN FLUSH
 # $(1) file list
@@ -90,3 +94,10 @@ layout_stage = mkdir -p $(2) && env PLATFORM_DIR=$(KIT) RESULTS_DIR=$(2) DESIGN_
 flat_timing = mkdir -p $(3) && rm -f $(3)/$(1)_$(2).txt && { env PLATFORM_DIR=$(KIT) CORNER=$(1) MODE=$(2) REPORT_DIR=$(3) $(4) \
 	$(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(3)/$(1)_$(2).log scripts/flat_timing.tcl > /dev/null; \
 	status=$$?; grep -hs '^FLAT ' $(3)/$(1)_$(2).txt || tail -5 $(3)/$(1)_$(2).log; test $$status -eq 0; }
+
+# FLAT VIEW
+# The flat design characterized as one timing view, for the abstract check.
+# $(1) corner, $(2) mode, $(3) folder, $(4) input files as variables
+flat_view = mkdir -p $(3) && env PLATFORM_DIR=$(KIT) CORNER=$(1) MODE=$(2) $(4) \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(3)/flat_$(1)_$(2).log scripts/abstract_check.tcl \
+	> /dev/null || { tail -5 $(3)/flat_$(1)_$(2).log; exit 1; }
