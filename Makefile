@@ -292,12 +292,10 @@ ABSTRACT_CHECK := $(RELEASE_BUILD)/abstract_check
 ABSTRACT_RUNS := ss_func ss_shift ff_func ff_shift
 
 # $(1) corner, $(2) mode
-abstract_flat = mkdir -p $(ABSTRACT_CHECK) && env PLATFORM_DIR=$(KIT) CORNER=$(1) MODE=$(2) \
+abstract_flat = $(call flat_view,$(1),$(2),$(ABSTRACT_CHECK),\
 	VIEWS_SDC=constraints/$(TOP)_views.$(2).sdc FLAT_LIB=$(ABSTRACT_CHECK)/flat_$(1)_$(2).lib \
 	TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v \
-	TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
-	$(LAYPNR) -no_splash -threads $(THREADS) -exit -log $(ABSTRACT_CHECK)/flat_$(1)_$(2).log scripts/abstract_check.tcl \
-	> /dev/null || { tail -5 $(ABSTRACT_CHECK)/flat_$(1)_$(2).log; exit 1; }
+	TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef)
 
 $(ABSTRACT_CHECK)/flat_%.lib: $(FLAT_FINALS) scripts/abstract_check.tcl flow/libraries.tcl $(HANDOFF_VIEWS_SDC)
 	@echo "flat view, $*: $(ABSTRACT_CHECK)/flat_$*.log"
@@ -360,12 +358,12 @@ fourstate:
 
 fourstate-netlist: synth-slice synth-top
 	scripts/fourstate.sh netlist $(FOURSTATE)/netlist $(SLICE_SYNTH)/$(SLICE).v $(TOP_SYNTH)/$(TOP).v -- \
-	  $(call four_state,$(FOURSTATE)/netlist/files.f,hsb_reset_x_tb,1,-nospecify)
+	  $(call four_state_netlist,$(FOURSTATE)/netlist/files.f,hsb_reset_x_tb,1)
 
 # The same on the final netlists, with their clock trees, scan chains and physical-only cells
 fourstate-final: $(SLICE_FINAL) $(TOP_FINAL)
 	scripts/fourstate.sh netlist $(RELEASE_BUILD)/fourstate $(SLICE_FINAL) $(TOP_FINAL) -- \
-	  $(call four_state,$(RELEASE_BUILD)/fourstate/files.f,hsb_reset_x_tb,1,-nospecify --threads $(THREADS))
+	  $(call four_state_final,$(RELEASE_BUILD)/fourstate/files.f,hsb_reset_x_tb,1)
 
 # SCAN FLUSH
 # A pattern through every chain of each final netlist in shift mode. The chain counts are the
@@ -386,7 +384,7 @@ scan-flush: $(SLICE_FINAL) $(TOP_FINAL)
 # copies that tests/cases/scan_flush/ makes of them.
 cases-scan: $(SLICE_FINAL) $(TOP_FINAL)
 	scripts/run_scan_cases.sh $(BUILD)/cases/scan_flush $(SLICE_FINAL) $(SLICE_STITCH) $(TOP_FINAL) $(TOP_STITCH) \
-	  -- $(call scan_flush_sim,@FILES@) -- $(call four_state,@FILES@,hsb_reset_x_tb,1,-nospecify --threads $(THREADS))
+	  -- $(call scan_flush_sim,@FILES@) -- $(call four_state_final,@FILES@,hsb_reset_x_tb,1)
 
 # CELL CENSUS
 # The final netlists' cells by the step that added them, the block's total with its four slices, and
