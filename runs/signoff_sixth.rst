@@ -24,7 +24,7 @@ top's hand-off views
 slice sign-off, 6 jobs                        31       own checks on the final files (7
                                                        minutes); the floorplan IR estimate (32
                                                        minutes, one core)
-top sign-off, 6 jobs (DRC 79 of its minutes)  80
+top sign-off, 6 jobs (DRC ends it)            80
 IR comparison, hand-off, IR pictures          1
 ============================================  =======  =========================================
 
@@ -145,11 +145,18 @@ record was written.
 Continuous integration
 ----------------------
 
-``.ci/run`` ran on a clean clone of commit 3855d4a (the documents of a30bf8b at its final
-figures; no script differs) with an empty home folder, beside the slice's release run on
-the same machine. It installed its packages, ran ``make ci`` and ended with::
+``.ci/run`` ran on clean clones with an empty home folder, each beside a release run on the
+same machine. It installed its packages, ran ``make ci`` and ended with
+``15 passed, 0 failed`` each time:
 
-    15 passed, 0 failed
+=======  ===========================================================  =========
+Commit   What it holds beyond a30bf8b                                 Seconds
+=======  ===========================================================  =========
+3855d4a  documents only                                               935
+ac63d86  this record, and the tools' command lines for the abstract   841
+         check's flat view and the netlists' four-state runs moved
+         into ``tools/tools.mk`` (their expanded commands unchanged)
+=======  ===========================================================  =========
 
-in 935 seconds (15.6 minutes), within the 20 minutes that CI may take. Alone on the previous
-machine, the same steps on commit a30bf8b took 377 seconds.
+Both stay within the 20 minutes that CI may take. Alone on the previous machine, the same
+steps on commit a30bf8b took 377 seconds.
