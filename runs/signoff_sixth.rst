@@ -139,8 +139,24 @@ power goal fails them::
 Every other check passed, ``lock`` among them, with the same figures as the closing run.
 Its mutant draw caught 27 of 30 and 18 of 20 (one set aside, ``mutants.rst``).
 
-The top's release run started at 11:50 UTC on the same tree; it had not ended when this
-record was written.
+The top's release run followed (11:50 to 12:59 UTC, 69 minutes). Its ``levels`` check read
+the slice's release report, which had failed, and its own power goal failed for the same
+reason::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4101 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail hsb_slice: build/signoff/hsb_slice/report.json says FAIL
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail power_mw: 72.7 (at most 71.5) [open: 72.7 mW for the block against 71.5 mW ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL hsb_top (not signed off): 28 passed; failed: levels, goals; not applicable:
+      frozen, antenna, rebuilt, faults
+
+Every other check passed, ``lock`` among them, with the closing run's figures and the same
+mutant draw (27 of 30, 17 of 20). Release 1.2 is therefore not signed off by the release
+bars: the power goals, listed as pending after three attempts (``power.rst``), are the only
+items that fail at either level. The link to the lock folder was removed afterwards.
 
 Continuous integration
 ----------------------
