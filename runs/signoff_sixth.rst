@@ -176,3 +176,9 @@ ac63d86  this record, and the tools' command lines for the abstract   841
 
 Both stay within the 20 minutes that CI may take. Alone on the previous machine, the same
 steps on commit a30bf8b took 377 seconds.
+
+The moved command lines were also run on the closing run's build, from a checkout of
+commit ce6f8f8: ``make fourstate-final`` gave "FOURSTATE PASS: 4 records, no unknown
+control output after reset", and the flat view at SS in mode func, written again, passed
+the abstract comparison against the hand-off view ("ABSTRACT TIMING hsb_top_ss_func.lib
+PASS"). The other three flat views were not written again.
