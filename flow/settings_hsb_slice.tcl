@@ -1,3 +1,11 @@
+# WIRE ESTIMATES
+# The slice's routes run longer than the estimated trees, most of all on its
+# nets of many loads, which extract with a fifth more capacitance and over
+# half again the wire delay of the M4 and M5 values. Those values timed the
+# clock tree's netlist 46 ps better than its own routes did, and these time
+# it 12 ps worse (wire_estimate.rst).
+set_wire_rc -signal -resistance 0.030 -capacitance 0.22
+
 # PLACEMENT
 # The cells fill under half of the rows. A target density of 0.5 with one
 # free site beside every cell spreads them over the whole slice, and the

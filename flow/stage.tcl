@@ -23,7 +23,8 @@ proc load_stage {name {sdc ""}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # Nets long enough for repair to buffer are routed on M4 and above, at
-  # about 20 ohm/um or less, where the platform's average is 32 ohm/um.
+  # about 20 ohm/um or less, where the platform's average is 32 ohm/um. A
+  # level's settings may replace these values.
   set_wire_rc -signal -layers {M4 M5}
 
   # The same cells stay out as in synthesis: the weakest sizes, whose pins
