@@ -1,35 +1,54 @@
-# Compares the wire delays that placement estimates with those of the
-# extracted routes, on the longest nets of a routed level, at SS.
+# Compares the wires that placement estimates with the extracted routes of
+# the same netlist: wire delay and capacitance on the longest nets and on the
+# nets of many loads, and setup slack.
 source [file join [file dirname [file normalize [info script]]] .. flow stage.tcl]
+set lib_corners {SS FF}
 set ::clock_tree_built 1
-load_stage 11_eco
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "11_eco"}]
+load_stage $stage
 set_propagated_clock [all_clocks]
+
+# ESTIMATE
+# The level's own values, or those that ESTIMATE sets over the platform's
+# (an empty ESTIMATE leaves the platform's).
+if {[info exists ::env(ESTIMATE)]} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  eval $::env(ESTIMATE)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORT) w]
 
-# LONGEST NETS
-set candidates {}
+# NETS
+# The 300 longest nets by pin box, and every net of 24 loads or more
+set long {}
+set wide {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2} {
     continue
   }
   set box [$net getTermBBox]
   set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+  set loads [expr {[$net getITermCount] + [$net getBTermCount] - 1}]
   if {$length >= $::env(MIN_LENGTH)} {
-    lappend candidates [list [$net getName] $length]
+    lappend long [list [$net getName] $length $loads]
+  }
+  if {$loads >= 24} {
+    lappend wide [list [$net getName] $length $loads]
   }
 }
-set candidates [lrange [lsort -real -decreasing -index 1 $candidates] 0 299]
-puts $report "[llength $candidates] nets with a pin box of $::env(MIN_LENGTH) um or more (longest 300)"
+set long [lrange [lsort -real -decreasing -index 1 $long] 0 299]
 
-# Worst wire delay from the driver to a load, in ps
+# Worst wire delay from the driver to a load, in ps; none on clock nets
 proc wire_delay {name} {
   set net [get_nets $name]
   set driver ""
   set worst 0.0
   foreach pin [get_pins -of_objects $net] {
     if {[get_property $pin direction] eq "output"} {
+      if {[get_property $pin is_clock]} {
+        return ""
+      }
       set driver [get_property $pin arrival_max]
     }
   }
@@ -45,45 +64,76 @@ proc wire_delay {name} {
   return $worst
 }
 
-# ESTIMATES AND EXTRACTION
-set readings {}
-foreach reading {platform layers extracted} {
-  if {$reading eq "platform"} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
-  } elseif {$reading eq "layers"} {
-    set_wire_rc -signal -layers {M4 M5}
-    estimate_parasitics -placement
-  } else {
-    read_spef $::env(SPEF)
+proc read_nets {reading} {
+  global long wide values
+  foreach entry [concat $long $wide] {
+    set name [lindex $entry 0]
+    dict set values $name $reading [list [wire_delay $name] [get_property [get_nets $name] wire_capacitance]]
   }
-  foreach entry $candidates {
-    dict set readings [lindex $entry 0] $reading [wire_delay [lindex $entry 0]]
-  }
+  dict set values slack $reading [list [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 }
 
-puts $report [format "%-60s %8s %9s %9s %9s" net "box um" "platform" "M4/M5" "extracted"]
-set sums {platform 0.0 layers 0.0 extracted 0.0}
-set counted 0
-foreach entry $candidates {
-  lassign $entry name length
-  set values [dict get $readings $name]
-  if {"" in [dict values $values]} {
-    continue
-  }
-  puts $report [format "%-60s %8.1f %9.1f %9.1f %9.1f" $name $length \
-    [dict get $values platform] [dict get $values layers] [dict get $values extracted]]
-  foreach key {platform layers extracted} {
-    dict set sums $key [expr {[dict get $sums $key] + [dict get $values $key]}]
-  }
-  incr counted
-}
-if {!$counted} {
-  puts $report "no net could be timed"
+# ROUTES
+# Without SPEF the stage is routed as it stands, with no repair, its
+# extraction is written to ROUTED_SPEF, and the run ends there. Estimates
+# taken in the same session after routing differ from those of a fresh one.
+if {![info exists ::env(SPEF)]} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set report [open $::env(REPORT) w]
+  puts $report [format "setup on global routes: worst %.1f ps, total %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer
+  time_extracted $::env(ROUTED_SPEF)
+  puts $report [format "setup on the extracted routes: worst %.1f ps, total %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   close $report
-  exit 1
+  exit
 }
-puts $report [format "\nmean wire delay over %d nets: platform %.1f ps, M4/M5 %.1f ps, extracted %.1f ps" $counted \
-  [expr {[dict get $sums platform] / $counted}] [expr {[dict get $sums layers] / $counted}] \
-  [expr {[dict get $sums extracted] / $counted}]]
+
+# EXTRACTED
+read_spef $::env(SPEF)
+read_nets extracted
+
+# ESTIMATED
+estimate_parasitics -placement
+read_nets estimate
+
+# REPORT
+set report [open $::env(REPORT) w]
+puts $report [format "%-60s %8s %6s %9s %9s %9s %9s" net "box um" loads \
+  "estimate" "extracted" "est. fF" "extr. fF"]
+foreach {title entries} [list "longest nets, pin box of $::env(MIN_LENGTH) um or more" $long \
+                             "nets of 24 loads or more" $wide] {
+  set sums {0.0 0.0 0.0 0.0}
+  set counted 0
+  foreach entry $entries {
+    lassign $entry name length loads
+    lassign [dict get $values $name estimate] estimate_delay estimate_cap
+    lassign [dict get $values $name extracted] extracted_delay extracted_cap
+    if {$estimate_delay eq "" || $extracted_delay eq ""} {
+      continue
+    }
+    puts $report [format "%-60s %8.1f %6d %9.1f %9.1f %9.1f %9.1f" $name $length $loads \
+      $estimate_delay $extracted_delay $estimate_cap $extracted_cap]
+    set sums [lmap sum $sums value [list $estimate_delay $extracted_delay $estimate_cap $extracted_cap] {
+      expr {$sum + $value}
+    }]
+    incr counted
+  }
+  if {!$counted} {
+    puts $report "no net could be timed"
+    close $report
+    exit 1
+  }
+  lassign [lmap sum $sums {expr {$sum / $counted}}] estimate_delay extracted_delay estimate_cap extracted_cap
+  lappend summary [format "%s, %d: wire delay %.1f ps estimated, %.1f ps extracted; wire capacitance %.1f fF, %.1f fF" \
+    $title $counted $estimate_delay $extracted_delay $estimate_cap $extracted_cap]
+}
+foreach reading {estimate extracted} words {estimated extracted} {
+  lassign [dict get $values slack $reading] worst total
+  lappend summary [format "setup on the %s wires: worst %.1f ps, total %.1f ps" $words $worst $total]
+}
+puts $report "\n[join $summary \n]"
 close $report
