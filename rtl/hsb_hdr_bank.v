@@ -14,6 +14,7 @@ module hsb_hdr_bank #(
   // LANE READS
   input  [LANES-1:0]     read_request,
   input  [8*LANES-1:0]   read_address,
+  input  [LANES-1:0]     read_low_only,
   output reg [LANES-1:0] read_grant,
   output [LANES-1:0]     load_valid,
   output [255:0]         load_data,
@@ -23,22 +24,43 @@ module hsb_hdr_bank #(
   localparam LANE_BITS = (LANES > 2) ? 2 : 1;
 
   // WRITE REGISTERS
-  wire         write_clock;
+  // The write enable comes from a port, 700 ps after the mean clock edge, and a gate at the top of a deep
+  // subtree latches it too early. Each gate here clocks one word, so it sits low in the tree, beside its
+  // registers.
   reg          write_valid;
-  reg  [7:0]   write_address;
-  reg  [255:0] write_data;
+  wire [7:0]   write_address;
+  wire [255:0] write_data;
 
-  hsb_clock_gate u_write_gate (
-    .clk     (clk),
-    .en      (hw_en),
-    .scan_en (scan_en),
-    .gclk    (write_clock)
-  );
+  genvar word;
+  generate
+    for (word = 0; word < 8; word = word + 1) begin : write_word
+      wire       word_clock;
+      reg [31:0] data;
 
-  always @(posedge write_clock) begin
-    write_address <= hw_addr;
-    write_data    <= hw_data;
-  end
+      hsb_clock_gate u_gate (
+        .clk     (clk),
+        .en      (hw_en),
+        .scan_en (scan_en),
+        .gclk    (word_clock)
+      );
+
+      always @(posedge word_clock) begin
+        data <= hw_data[32*word +: 32];
+      end
+
+      assign write_data[32*word +: 32] = data;
+
+      if (word == 0) begin : address
+        reg [7:0] value;
+
+        always @(posedge word_clock) begin
+          value <= hw_addr;
+        end
+
+        assign write_address = value;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -54,20 +76,23 @@ module hsb_hdr_bank #(
   reg  [LANE_BITS-1:0] chosen_lane;
   reg                  chosen;
   reg  [7:0]           chosen_address;
+  reg                  chosen_low_only;
   integer              offset;
   integer              candidate;
 
   always @* begin
-    read_grant     = {LANES{1'b0}};
-    chosen         = 1'b0;
-    chosen_lane    = {LANE_BITS{1'b0}};
-    chosen_address = 8'd0;
+    read_grant      = {LANES{1'b0}};
+    chosen          = 1'b0;
+    chosen_lane     = {LANE_BITS{1'b0}};
+    chosen_address  = 8'd0;
+    chosen_low_only = 1'b0;
     for (offset = 1; offset <= LANES; offset = offset + 1) begin
       candidate = (last_lane + offset) % LANES;
       if (!chosen && !write_valid && read_request[candidate]) begin
         chosen                = 1'b1;
         chosen_lane           = candidate[LANE_BITS-1:0];
         chosen_address        = read_address[8*candidate +: 8];
+        chosen_low_only       = read_low_only[candidate];
         read_grant[candidate] = 1'b1;
       end
     end
@@ -84,8 +109,11 @@ module hsb_hdr_bank #(
   end
 
   // SRAMS
-  wire         access  = write_valid || chosen;
-  wire [7:0]   address = write_valid ? write_address : chosen_address;
+  // Each macro is clocked only on the accesses that use it. A read whose upper half the lane masks to zero
+  // leaves the upper macro idle, and its read data then holds an older word that no lane keeps.
+  wire         access      = write_valid || chosen;
+  wire         access_high = write_valid || (chosen && !chosen_low_only);
+  wire [7:0]   address     = write_valid ? write_address : chosen_address;
   wire [255:0] read_data;
 
   hsb_sram_256x128 u_low (
@@ -101,7 +129,7 @@ module hsb_hdr_bank #(
   hsb_sram_256x128 u_high (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (access),
+    .ce      (access_high),
     .we      (write_valid),
     .addr    (address),
     .wdata   (write_data[255:128]),

@@ -27,6 +27,7 @@ module hsb_lane (
   // BANK
   output           read_request,
   output [7:0]     read_address,
+  output           read_low_only,
   input            read_grant,
   input            load_valid,
   input  [255:0]   load_data,
@@ -71,10 +72,24 @@ module hsb_lane (
   wire [23:0]   step_aux;
   wire          step_first_vlan;
   wire          step_segment;
+  wire          walk_busy;
+
+  // LANE CLOCK
+  // The lane's own clock gate sits above all of its register gates. It runs in reset, in the cycle of an
+  // assignment and while the fetch or the walk holds a packet. Outside those cycles no register of the lane
+  // loads a new value, since every other load waits on a state that one of them holds.
+  wire          lane_clock;
+
+  hsb_clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (!reset_n || assign_valid || !idle || walk_busy),
+    .scan_en (scan_en),
+    .gclk    (lane_clock)
+  );
 
   // FETCH
   hsb_lane_fetch u_fetch (
-    .clk               (clk),
+    .clk               (lane_clock),
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .assign_valid      (assign_valid),
@@ -91,6 +106,7 @@ module hsb_lane (
     .idle              (idle),
     .read_request      (read_request),
     .read_address      (read_address),
+    .read_low_only     (read_low_only),
     .read_grant        (read_grant),
     .load_valid        (load_valid),
     .load_data         (load_data),
@@ -115,7 +131,7 @@ module hsb_lane (
 
   // WALK
   hsb_lane_walk u_walk (
-    .clk             (clk),
+    .clk             (lane_clock),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .window          (window),
@@ -132,6 +148,7 @@ module hsb_lane (
     .cfg_tpid2       (cfg_tpid2),
     .record_release  (record_release),
     .record_ready    (record_ready),
+    .busy            (walk_busy),
     .status          (status),
     .steps           (steps),
     .vlans           (vlans),
@@ -147,7 +164,7 @@ module hsb_lane (
 
   // EXTRACT
   hsb_lane_extract u_extract (
-    .clk             (clk),
+    .clk             (lane_clock),
     .scan_en         (scan_en),
     .window          (window),
     .record_init     (walk_init),

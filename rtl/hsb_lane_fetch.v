@@ -21,6 +21,7 @@ module hsb_lane_fetch (
   // BANK
   output            read_request,
   output [7:0]      read_address,
+  output            read_low_only,
   input             read_grant,
   input             load_valid,
   input  [255:0]    load_data,
@@ -174,6 +175,9 @@ module hsb_lane_fetch (
   assign read_request = (state == FRONT_LOAD) && (reads_left != 3'd0);
   assign read_address = {slot, read_beat};
 
+  // A last beat of 16 stored bytes or fewer loads its upper half as zero, so its read leaves the upper SRAM unclocked.
+  assign read_low_only = last_partial && (reads_left == 3'd1) && (stored_tail <= 5'd16);
+
   // SLOT RETURN
   // The slot goes back once its last beat has been read, since the window registers then hold all that the walk needs.
   always @(posedge clk) begin
@@ -193,14 +197,15 @@ module hsb_lane_fetch (
 
   // BYTE MASK
   // Bytes at or past the stored count load as zero, and every beat is cleared in the accept cycle.
-  // No byte of the slot's earlier packet can then reach the walk.
+  // No byte of the slot's earlier packet can then reach the walk. The mask is also closed while no beat
+  // of this lane returns, so the bank's read data, broadcast to every lane, toggles no window input here.
   reg  [31:0]  byte_keep;
   reg  [255:0] bit_keep;
   integer      position;
 
   always @* begin
     for (position = 0; position < 32; position = position + 1) begin
-      if (assign_valid && (state == FRONT_IDLE)) begin
+      if (!load_valid) begin
         byte_keep[position] = 1'b0;
       end else if (last_partial && (returns_left == 3'd1)) begin
         byte_keep[position] = (position < stored_tail);
@@ -237,6 +242,26 @@ module hsb_lane_fetch (
       assign window[256*beat +: 256] = value;
     end
   endgenerate
+
+  // ASSERTIONS
+  // A beat read with the upper SRAM unclocked must load its upper half as zero, since that half of the read
+  // data holds an older word.
+  bit low_only_taken;
+
+  always @(posedge clk) begin
+    if (!reset_n || (assign_valid && (state == FRONT_IDLE))) begin
+      low_only_taken <= 1'b0;
+    end else if (read_taken && read_low_only) begin
+      low_only_taken <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && load_valid && (returns_left == 3'd1) && low_only_taken) begin
+      assert (byte_keep[31:16] == 16'd0)
+        else $error("upper half kept from a low-only read");
+    end
+  end
 
   // TO THE WALK
   assign toff_low     = toff_value[4:0];

@@ -23,6 +23,7 @@ module hsb_lane_walk (
   // RECORD STATE
   input             record_release,
   output            record_ready,
+  output            busy,
   output reg [3:0]  status,
   output reg [4:0]  steps,
   output reg [1:0]  vlans,
@@ -77,6 +78,7 @@ module hsb_lane_walk (
   assign walk_init    = (state == BACK_FREE) && window_ready;
   assign window_done  = (state == BACK_DRAIN);
   assign record_ready = (state == BACK_DONE);
+  assign busy         = (state != BACK_FREE) || step_valid;
 
   // HEADER BYTES
   // Only the first 14 bytes of the header are selected here. Wide fields are taken a cycle later from the step record.

@@ -64,6 +64,7 @@ module hsb_slice #(
 
   wire [LANES-1:0]     read_request;
   wire [8*LANES-1:0]   read_address;
+  wire [LANES-1:0]     read_low_only;
   wire [LANES-1:0]     read_grant;
   wire [LANES-1:0]     load_valid;
   wire [255:0]         load_data;
@@ -86,18 +87,19 @@ module hsb_slice #(
   hsb_hdr_bank #(
     .LANES (LANES)
   ) u_bank (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .hw_en        (hw_en),
-    .hw_addr      (hw_addr),
-    .hw_data      (hw_data),
-    .read_request (read_request),
-    .read_address (read_address),
-    .read_grant   (read_grant),
-    .load_valid   (load_valid),
-    .load_data    (load_data),
-    .bank_wait    (bank_wait)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .hw_en         (hw_en),
+    .hw_addr       (hw_addr),
+    .hw_data       (hw_data),
+    .read_request  (read_request),
+    .read_address  (read_address),
+    .read_low_only (read_low_only),
+    .read_grant    (read_grant),
+    .load_valid    (load_valid),
+    .load_data     (load_data),
+    .bank_wait     (bank_wait)
   );
 
   // DESCRIPTORS
@@ -156,6 +158,7 @@ module hsb_slice #(
         .cfg_tpid2         (tpid2),
         .read_request      (read_request[lane]),
         .read_address      (read_address[8*lane +: 8]),
+        .read_low_only     (read_low_only[lane]),
         .read_grant        (read_grant[lane]),
         .load_valid        (load_valid[lane]),
         .load_data         (load_data),
