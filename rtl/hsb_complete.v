@@ -206,10 +206,19 @@ module hsb_complete (
   );
 
   // ENTRY VALID BITS
+  // A bit changes only on a write or a read, so the register is clocked on those cycles alone.
   reg [63:0] valid_bits;
+  wire       valid_clk;
   integer    entry;
 
-  always @(posedge clk) begin
+  hsb_clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (write | read | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (valid_clk)
+  );
+
+  always @(posedge valid_clk) begin
     if (!rst_n) begin
       valid_bits <= 64'd0;
     end else begin

@@ -243,14 +243,24 @@ module hsb_core_regs (
   // Event 7 of each slice, a record sent, has no counter of its own and is not registered.
   reg  [27:0] stat_in;      // events 0 to 6 of each slice
   reg  [20:0] stat_sum;     // 3 bits for each event
+  wire [27:0] stat_next = {stat_event[30:24], stat_event[22:16], stat_event[14:8], stat_event[6:0]};
+  wire        stat_clk;
   integer     event_bit;
 
-  always @(posedge clk) begin
+  // With no event arriving or in flight, both stages already hold zero.
+  hsb_clock_gate u_stat_gate (
+    .clk     (clk),
+    .en      ((|stat_next) | (|stat_in) | (|stat_sum) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (stat_clk)
+  );
+
+  always @(posedge stat_clk) begin
     if (!rst_n) begin
       stat_in <= 28'd0;
       stat_sum <= 21'd0;
     end else begin
-      stat_in <= {stat_event[30:24], stat_event[22:16], stat_event[14:8], stat_event[6:0]};
+      stat_in <= stat_next;
       for (event_bit = 0; event_bit < 7; event_bit = event_bit + 1) begin
         stat_sum[3*event_bit +: 3] <= {2'd0, stat_in[event_bit]} +
                                       {2'd0, stat_in[7 + event_bit]} +
@@ -291,6 +301,16 @@ module hsb_core_regs (
                       {2'd0, event_drop_noslot},
                       {2'd0, event_accept}};
 
+  // The counters' own gates hang below one gate for the group, open only in cycles that count or clear.
+  wire counters_clk;
+
+  hsb_clock_gate u_counters_gate (
+    .clk     (clk),
+    .en      ((|increment) | (write_strobe & hit_counter) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (counters_clk)
+  );
+
   genvar index;
   generate
     for (index = 0; index < COUNTERS; index = index + 1) begin : g_counter
@@ -303,7 +323,7 @@ module hsb_core_regs (
       assign clear = write_strobe & hit_counter & (counter_index == index);
 
       hsb_clock_gate u_count_gate (
-        .clk     (clk),
+        .clk     (counters_clk),
         .en      ((|add) | clear | ~rst_n),
         .scan_en (scan_en),
         .gclk    (count_clk)
