@@ -878,8 +878,8 @@ it off. Each ECO has a folder under ``eco/`` with the following:
 
 The patched RTL is synthesized with the project's synthesis script (``make eco-synth``), and
 that netlist is the reference for equivalence. An ECO has its own sign-off configuration,
-``signoff/hsb_top_NAME.toml``, which includes the locked limits of the top unchanged and the
-checks common to every top configuration (``signoff/hsb_top.common.toml``). Its ``[frozen]``
+``signoff/hsb_top_NAME.toml``, which includes the locked limits of the top unchanged and
+repeats the checks of ``signoff/hsb_top.toml`` below its own tables. Its ``[frozen]``
 table holds ports, pins, pin order, outline, placement and the clock tree to the frozen
 release's routed DEF, with only the ECO's new clock leaves and any removed cell under
 ``except``, and its goals bound the cells added, removed and moved. The record of the ECO
