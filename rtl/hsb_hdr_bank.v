@@ -24,43 +24,22 @@ module hsb_hdr_bank #(
   localparam LANE_BITS = (LANES > 2) ? 2 : 1;
 
   // WRITE REGISTERS
-  // The write enable comes from a port, 700 ps after the mean clock edge, and a gate at the top of a deep
-  // subtree latches it too early. Each gate here clocks one word, so it sits low in the tree, beside its
-  // registers.
+  wire         write_clock;
   reg          write_valid;
-  wire [7:0]   write_address;
-  wire [255:0] write_data;
+  reg  [7:0]   write_address;
+  reg  [255:0] write_data;
 
-  genvar word;
-  generate
-    for (word = 0; word < 8; word = word + 1) begin : write_word
-      wire       word_clock;
-      reg [31:0] data;
+  hsb_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (hw_en),
+    .scan_en (scan_en),
+    .gclk    (write_clock)
+  );
 
-      hsb_clock_gate u_gate (
-        .clk     (clk),
-        .en      (hw_en),
-        .scan_en (scan_en),
-        .gclk    (word_clock)
-      );
-
-      always @(posedge word_clock) begin
-        data <= hw_data[32*word +: 32];
-      end
-
-      assign write_data[32*word +: 32] = data;
-
-      if (word == 0) begin : address
-        reg [7:0] value;
-
-        always @(posedge word_clock) begin
-          value <= hw_addr;
-        end
-
-        assign write_address = value;
-      end
-    end
-  endgenerate
+  always @(posedge write_clock) begin
+    write_address <= hw_addr;
+    write_data    <= hw_data;
+  end
 
   always @(posedge clk) begin
     if (!reset_n) begin

@@ -6,6 +6,7 @@ module hsb_lane (
 
   // ASSIGNMENT
   input            assign_valid,
+  input            queue_waiting,
   input  [4:0]     assign_slot,
   input  [8:0]     assign_stored,
   input  [15:0]    assign_length,
@@ -75,14 +76,16 @@ module hsb_lane (
   wire          walk_busy;
 
   // LANE CLOCK
-  // The lane's own clock gate sits above all of its register gates. It runs in reset, in the cycle of an
-  // assignment and while the fetch or the walk holds a packet. Outside those cycles no register of the lane
-  // loads a new value, since every other load waits on a state that one of them holds.
+  // The lane's own clock gate sits above all of its register gates. It runs in reset, while a descriptor
+  // waits in the scheduler and while the fetch or the walk holds a packet. Outside those cycles no register
+  // of the lane loads a new value, since every other load waits on a state that one of them holds. An
+  // assignment needs a waiting descriptor, and the gate takes that register in place of the assignment,
+  // whose choice among the lanes comes too late for a gate at the top of the lane's tree.
   wire          lane_clock;
 
   hsb_clock_gate u_lane_gate (
     .clk     (clk),
-    .en      (!reset_n || assign_valid || !idle || walk_busy),
+    .en      (!reset_n || queue_waiting || !idle || walk_busy),
     .scan_en (scan_en),
     .gclk    (lane_clock)
   );

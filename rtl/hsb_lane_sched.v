@@ -15,6 +15,7 @@ module hsb_lane_sched #(
   // LANE ASSIGNMENT
   input  [LANES-1:0]     lane_idle,
   output [LANES-1:0]     lane_assign,
+  output                 queue_waiting,
   output [4:0]           assign_slot,
   output [8:0]           assign_stored,
   output [15:0]          assign_length,
@@ -126,6 +127,7 @@ module hsb_lane_sched #(
   end
 
   assign lane_assign     = pop ? choice : {LANES{1'b0}};
+  assign queue_waiting   = (count != 3'd0);
   assign assign_slot     = head[4:0];
   assign assign_stored   = head[13:5];
   assign assign_length   = head[29:14];

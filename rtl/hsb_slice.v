@@ -51,6 +51,7 @@ module hsb_slice #(
 
   wire [LANES-1:0]     lane_idle;
   wire [LANES-1:0]     lane_assign;
+  wire                 queue_waiting;
   wire [4:0]           assign_slot;
   wire [8:0]           assign_stored;
   wire [15:0]          assign_length;
@@ -115,6 +116,7 @@ module hsb_slice #(
     .desc_credit     (desc_credit),
     .lane_idle       (lane_idle),
     .lane_assign     (lane_assign),
+    .queue_waiting   (queue_waiting),
     .assign_slot     (assign_slot),
     .assign_stored   (assign_stored),
     .assign_length   (assign_length),
@@ -141,6 +143,7 @@ module hsb_slice #(
         .reset_n           (reset_n),
         .scan_en           (scan_en),
         .assign_valid      (lane_assign[lane]),
+        .queue_waiting     (queue_waiting),
         .assign_slot       (assign_slot),
         .assign_stored     (assign_stored),
         .assign_length     (assign_length),
