@@ -201,13 +201,15 @@ $(SLICE_ROUTED_VIEWS)/$(SLICE)_%.lib: $(SLICE_ROUTED_VIEWS)/%.sha
 
 # RELEASE
 # The hand-off and the top's own checks keep their results in a folder named by the release.
-RELEASE := 1.2
+RELEASE := 1.3
 RELEASE_LAYOUT := $(TOP_LAYOUT)
 RELEASE_FINAL := $(BUILD)/$(TOP)/final
 RELEASE_SYNTH := $(TOP_SYNTH)/$(TOP).v
 RELEASE_SIGNOFF := $(BUILD)/signoff/$(TOP)
 RELEASE_PLACED := $(TOP_LAYOUT)/6_place.def
 RELEASE_BUILD := $(BUILD)/release-$(RELEASE)
+# Both levels' final files, which flat timing and the abstract check read
+FLAT_FINALS := $(call final_files,$(SLICE)) $(foreach suffix,def v spef sdc,$(RELEASE_FINAL)/$(TOP).$(suffix))
 
 # HAND-OFF
 # Everything that chip integration takes, in one folder with a manifest. Each view comes from the routed
@@ -464,7 +466,6 @@ pictures: finish-slice $(RELEASE_FINAL)/$(TOP).gds
 .PHONY: flat-timing cases-flat
 FLAT_TIMING := $(RELEASE_BUILD)/flat_timing
 FLAT_RUNS := ss_func ss_shift ff_func ff_shift
-FLAT_FINALS := $(call final_files,$(SLICE)) $(foreach suffix,def v spef sdc,$(RELEASE_FINAL)/$(TOP).$(suffix))
 SLICE_FINISH_TIMING := $(SLICE_LAYOUT)/reports/finish_timing.txt
 flat_files = SDC_FILE=constraints/$(TOP).$(1).sdc TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v \
   SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef \
