@@ -197,15 +197,14 @@ module hsb_lane_fetch (
 
   // BYTE MASK
   // Bytes at or past the stored count load as zero, and every beat is cleared in the accept cycle.
-  // No byte of the slot's earlier packet can then reach the walk. The mask is also closed while no beat
-  // of this lane returns, so the bank's read data, broadcast to every lane, toggles no window input here.
+  // No byte of the slot's earlier packet can then reach the walk.
   reg  [31:0]  byte_keep;
   reg  [255:0] bit_keep;
   integer      position;
 
   always @* begin
     for (position = 0; position < 32; position = position + 1) begin
-      if (!load_valid) begin
+      if (assign_valid && (state == FRONT_IDLE)) begin
         byte_keep[position] = 1'b0;
       end else if (last_partial && (returns_left == 3'd1)) begin
         byte_keep[position] = (position < stored_tail);
