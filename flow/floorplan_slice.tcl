@@ -4,10 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The outline is sized from the netlist: its cells, grown by what placement
-# adds, and the two banks at the planned utilization. The upright banks set
-# the height (outline.tcl). The core keeps two rows of margin on every side
-# for the edge pins.
+# The upright banks set the height, and the width is release 1.2's
+# (outline.tcl). The width that the netlist, grown by what placement adds,
+# and the two banks would need at the planned utilization is printed beside
+# it. The core keeps two rows of margin on every side for the edge pins.
 source [file join $flow_dir outline.tcl]
 set cell_area 0.0
 set macro_area 0.0
@@ -22,11 +22,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-lassign [slice_outline $cell_area $macro_area $bank_height] sites rows
+lassign [slice_outline $cell_area $macro_area $bank_height] sites rows planned
 set die_width [expr {$sites * $site_width}]
 set die_height [expr {$rows * $row_height}]
-puts [format "slice outline: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
-  $die_width $die_height $cell_area $macro_area]
+puts [format "slice outline: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros (%.2f um wide at the planned utilization)" \
+  $die_width $die_height $cell_area $macro_area [expr {$planned * $site_width}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -22,20 +22,24 @@ set placement_growth 1.2                          ;# scan twins, port buffers an
 # routed slice kept over 1,200 violations at the bank pins. An upright bank
 # is 84 um tall, so it sets the slice height: the bank, ten rows below it for
 # the lanes' wires around its corner, and the core margins, 88.02 um
-# (326 rows). The width then follows from the area at the planned
-# utilization, about 169 um for the first netlist.
+# (326 rows). The width followed from the area at the planned utilization,
+# 169.02 um (3,130 sites) for the netlist of release 1.2. It is kept since
+# then: the slice's pins and the top's floorplan rest on it, and a wider die
+# breaks the slice's area limit of 14,880 um2.
 set bank_clearance [expr {10 * $row_height}]
+set slice_sites 3130
 
-# Returns {sites rows} of the slice die. Utilization counts the cells, taps
-# and macros over the core.
+# Returns {sites rows} of the slice die, and the sites that the planned
+# utilization would ask for. Utilization counts the cells, taps and macros
+# over the core.
 proc slice_outline {cell_area macro_area bank_height} {
   global site_width row_height core_margin bank_clearance
-  global slice_utilization placement_growth
+  global slice_utilization placement_growth slice_sites
   set area [expr {($macro_area + $placement_growth * $cell_area) / $slice_utilization}]
   set rows [expr {int(ceil(($bank_height + $bank_clearance + 2 * $core_margin) / $row_height))}]
   set core_height [expr {$rows * $row_height - 2 * $core_margin}]
-  set sites [expr {int(ceil(($area / $core_height + 2 * $core_margin) / $site_width))}]
-  list $sites $rows
+  set planned [expr {int(ceil(($area / $core_height + 2 * $core_margin) / $site_width))}]
+  list $slice_sites $rows $planned
 }
 
 # Two slices and the channel fall about 145 um short of the width that a
