@@ -441,3 +441,77 @@ moved the gates of the top's result and input port registers, which F4 and the r
      - No change. The SRAM gates are the only moved sinks, one ICG pin each, and the
        clock reports of the last stage and sign-off's slew check judge the result.
      - clock reports of the last layout stage, sign-off's clocks check
+
+Review of the release 1.3 clock gating
+--------------------------------------
+
+Release 1.3 puts a clock gate above the register gates of each lane, leaves the upper header
+SRAM unclocked on reads whose upper half the lane masks, and at the top hangs the counters'
+gates below one gate and gates the event registers and the completion buffer's valid bits. This changes the clock
+plan, so it was reviewed on the same terms by a reader given only the requirements, the
+specification and the RTL change. The reader worked the cases below through the RTL, ran
+the bench on the change, and compared every cycle of all twelve bench runs against ungated
+copies of each lane and of the top's event registers, counters and valid bits, with no
+mismatch. The reading also covered a byte mask closed while no beat of the lane returns,
+which was later taken out for its area. Building the change raised G3, whose fix changed the
+lane gate's enable after the reading; the bench passes on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The bench does not fix the limit of a low-only read. With ``stored_tail <= 17`` in
+       place of 16, a last beat of 17 stored bytes is read with the upper SRAM unclocked,
+       and its byte 16 comes from an older word. Every test still passes, because no test
+       has a header field that ends on byte 16 of the last beat.
+     - medium
+     - Fixed. An assertion in ``hsb_lane_fetch`` requires the upper 16 bytes of the mask
+       to be closed at the last return of a low-only read. With the limit at 17 it fails
+       in ``throughput`` and ``smoke`` ("upper half kept from a low-only read"). The
+       mutant run reads the RTL without assertions, so the bench needs a test with a
+       field that ends on byte 16 of a last beat (listed in ``runs/mutants.rst``).
+     - ``tb/run.sh`` (the assertion, and its failure on the changed limit)
+   * - G2
+     - The new enables change power only. Held open (the lane gate's enable at 1, the
+       reset term of the lane gate stuck, ``walk_busy`` stuck, ``read_low_only`` at 0,
+       the top's new enables at 1), no output changes, so the bench cannot catch such a
+       mutant.
+     - low
+     - No design change. Each is equivalent by construction, and the ungated copies
+       showed it on all twelve runs. Survivors of this kind are argued in
+       ``runs/mutants.rst``. An enable narrowed instead (``walk_busy`` dropped) stops the
+       lane and is caught.
+     - mutant runs of both levels
+   * - G3
+     - The lane's gate sits at the top of the lane's tree, and its enable took the
+       assignment, which the scheduler picks from every lane's idle state. At the clock
+       tree stage that enable missed by 276 ps, and the repair added about 1,100 buffers.
+       The deeper tree also moved the register mean by 22 ps, and the bank's write gate,
+       whose enable comes from ``hw_en`` 700 ps after the mean, kept only +11.1 ps in the
+       layout's last report.
+     - high
+     - Fixed. The lane's gate takes the scheduler's registered count of waiting
+       descriptors in place of the assignment; an assignment needs a waiting descriptor,
+       so the enable still covers it, and an idle lane's gate opens for the cycle a
+       descriptor waits. The write gate then kept +46.5 ps. Splitting the write gate by
+       word was tried first and dropped: it put the write registers up to 11.7 ps behind
+       the mean and added about 180 hold buffers at the slice's inputs.
+     - ``tb/run.sh``, clock report and timing of the slice's last stage, sign-off's slack
+       and clocks checks, ``make flat-timing``, ``make census``
+
+The cases that showed no fault were these. A lane woken in the first cycle after a reset:
+the reset term holds its gate open through reset, and the first assignment comes at the
+earliest in the third cycle after the slice's reset ends. A grant, a read return, a slot
+acknowledge or a record release on the cycle a lane's gate closes: each needs a state that
+holds the gate open, and an assignment needs a waiting descriptor, which opens it. Capture and shift in scan mode:
+``scan_en`` opens both levels of gates in shift, and capture follows the mission enables,
+as before. The masked upper half of a low-only read never reaches the walk, whichever lane
+reads next or whether a write comes between. The four-state run on the RTL leaves no new
+enable or gate output unknown after reset. The top's counters, event registers and valid
+bits change only on cycles that open their gates.

@@ -298,7 +298,7 @@ metadata, 4 ns APB) in sign-off.
 Hand-off views
 --------------
 
-``make handoff`` puts every view of release 1.2 into ``build/release-1.2/handoff/`` with a
+``make handoff`` puts every view of release 1.3 into ``build/release-1.3/handoff/`` with a
 manifest that names the commit and each file's SHA-256. A checkout of an earlier release's
 commit builds that release's views in the same way. The views are made from the routed and repaired databases
 after the sign-off runs, since the IR reports come from them.

@@ -139,7 +139,9 @@ specifies. ``clk``, ``scan_en`` and ``test_mode`` reach the slices unregistered.
 
 Each lane holds one packet at a time. It reads only the beats of its window that the
 packet wrote, one read a cycle, into its window registers, and masks bytes at or past the
-stored count. The slot is freed once the window is read. The walk then takes one header per
+stored count. A last beat with 16 stored bytes or fewer is read from the lower SRAM alone,
+since the mask clears its upper half, and the upper SRAM is not clocked for it. The slot is
+freed once the window is read. The walk then takes one header per
 cycle (the next-header step), and the extraction shifter pulls each header's fields into
 the record in pipeline stages behind the walk, from the offset and header kind that each
 step recorded.
@@ -433,6 +435,19 @@ only the APB side. ``scan_en`` gets a buffer tree of its own.
 Every register group with an enable is clocked through ``hsb_clock_gate``, an ICG cell with
 ``SE`` on ``scan_en``. Each SRAM wrapper gates its macro's clock with the macro's chip
 enable, so an idle SRAM draws no clock power.
+
+Some units have two levels of gates. Each lane's gate (``u_lane_gate``) sits above all of
+the lane's register gates and clocks its few registers without an enable. It is open in
+reset, while a descriptor waits in the scheduler, and while the fetch or the walk holds a
+packet (``!reset_n || queue_waiting || !idle || walk_busy``). Outside those cycles no
+register of the lane loads, since an assignment needs a waiting descriptor and every other
+load waits on a state that holds the gate open. The gate takes the scheduler's registered
+count rather than the assignment itself, because the choice among the lanes depends on
+every lane's state and came 276 ps late at a gate so high in the tree. At the top, the
+status counters' gates hang below one gate that opens on any event or counter clear. In
+shift mode ``scan_en`` opens every gate at both levels. The tree builder balances the
+branches behind two gates against the rest, so no gate is moved by hand except the SRAMs'.
+No port register sits behind two gates.
 
 The SRAM clock pins stay on the register tree behind their wrappers' clock gates while
 the tree is built. Taken off the tree during the build and joined again after it, they came

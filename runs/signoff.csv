@@ -1,17 +1,17 @@
 name,figure,value
 hsb_slice,bench_mpps,333.4
-hsb_slice,cell_area_um2,5117.68
+hsb_slice,cell_area_um2,5264.65
 hsb_slice,core_area_um2,11333.2
 hsb_slice,die_area_um2,14877.1
 hsb_slice,excepted_endpoints,0
 hsb_slice,exceptions,4
-hsb_slice,hold_slack_ns,0.011365
+hsb_slice,hold_slack_ns,0.011678
 hsb_slice,period_ns,1
-hsb_slice,power_mw,12.7491
-hsb_slice,setup_slack_ns,0.037433
-hsb_slice,synth_cells,25411
-hsb_slice,timed_endpoints,29736
-hsb_slice,wire_length_um,379263
+hsb_slice,power_mw,12.3846
+hsb_slice,setup_slack_ns,0.020986
+hsb_slice,synth_cells,25493
+hsb_slice,timed_endpoints,29742
+hsb_slice,wire_length_um,397531
 hsb_top,bench_mpps,333.4
 hsb_top,cell_area_um2,4105.98
 hsb_top,core_area_um2,89156.1
