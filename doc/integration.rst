@@ -295,6 +295,35 @@ The large values lie at the tables' far corners (slowest input slew, largest loa
 constraints' own drive and load every port still meets its budget (400 ps ingress, 450 ps
 metadata, 4 ns APB) in sign-off.
 
+Release 1.3 has release 1.2's function and ports. Its RTL gates more clocks: a gate
+above each lane's register gates, the upper header SRAM clocked only on the reads that need
+it, and at the top one gate above the counters and gates on the event registers and the
+completion buffer's valid bits (``runs/power_rtl.rst``). Power on the workload run falls
+from 72.7 to 70.9 mW for the block, and the supply figures above hold with margin. The hand-off
+views compare with release 1.2's as follows:
+
+=============================================  =============================================
+View                                           Release 1.3 against release 1.2
+=============================================  =============================================
+``hsb_top.lef``                                identical, byte for byte
+bump plan (``hsb_top.bump_plan.csv``)          identical
+``hsb_top.gds``, ``hsb_top.v``,                new netlists and layout of both levels, with
+``hsb_top.spef``, ``hsb_slice.v``,             release 1.2's outline and pins; the slice
+``hsb_slice.spef``                             outline is now fixed at 169.02 x 88.02 um
+``hsb_top_ss.lib``, ``_tt``, ``_ff``           timing moves with the deeper clock trees:
+                                               ``clk``'s insertion delay at SS is 438.5 to
+                                               467.9 ps over the table, against 392.7 to
+                                               420.5 ps, and the clock-to-output arcs and
+                                               input constraints move with it (not
+                                               compared arc by arc); the views state no
+                                               power, only units
+``hsb_top.func.sdc``, ``hsb_top.shift.sdc``    the same budgets, counted from another
+                                               reference register
+=============================================  =============================================
+
+At the constraints' own drive and load every port meets its budget in sign-off (400 ps
+ingress, 450 ps metadata, 4 ns APB), and the top's hold at FF is +10.3 ps.
+
 Hand-off views
 --------------
 

@@ -671,6 +671,15 @@ Power
 Peak power is sustained minimum-size SRv6 traffic (4 beats, one segment, inner IPv4 with
 UDP) with all slices busy. That run is the workload for power and IR drop.
 
+On that run a slice draws 12.39 mW and the whole block 70.90 mW at TT (release 1.3). The
+SRAMs take most of it: in a slice, 8.0 mW stated and 2.09 mW of their views' clock energy
+and leakage; at the top, 10.0 and 5.01 mW. Of a slice's 2.3 mW of logic, the flops draw
+0.76 mW and the clock tree 0.72 mW, and of the top's 6.35 mW, 2.58 and 1.78 mW. The
+workload keeps one lane of each slice busy on 84% of cycles, and the two others idle. Their
+clock gates above the register gates stop their share of the tree, and the upper header
+SRAM is not clocked on the third of the reads that need only the lower half
+(``runs/power_rtl.rst``).
+
 SRAM power
 ~~~~~~~~~~
 
@@ -711,7 +720,7 @@ power from the placed cells and the SRAM figures: 33.9 mW of logic and 21.3 mW o
 the top, and 33.9 mW and 13.6 mW in each slice, about 245 mW in all. At 0.63 V that is
 about 390 mA a rail and 16 mA a bump, and about 2.0 W/mm\ :sup:`2`. These are the
 estimate's bounds, not expected figures. Sign-off's power on the ``workload`` run is
-12.7 mW for a slice and 73.5 mW for the whole block (closing run), against 47.5 mW and
+12.4 mW for a slice and 70.9 mW for the whole block (release 1.3), against 47.5 mW and
 about 245 mW in the estimate.
 
 Grid
@@ -932,7 +941,7 @@ timing puts the descriptor paths through the comparator at +75.4 ps and the new 
 Known limits
 ------------
 
-The signed-off releases 1.0 and 1.1 keep the limits and weaknesses below. Each names the
+The releases keep the limits and weaknesses below. Each names the
 record that shows it.
 
 * The cell count is the one target that both releases miss. The final layout has 171,001
@@ -956,10 +965,15 @@ record that shows it.
 * The estimate's region caps rest on the top's workload run of commit 838eb44, in which the
   west end drew 4.0 times its placed share against a cap of 4.5 times (IR budget,
   ``runs/signoff_third.rst``).
-* Some mutants survive: in release 1.2 the slice 4 of 30 and 2 of 20 in the closing run
-  (3 of 30 in its release run, which set one aside), the top 3 of 30 and 3 of 20. Each is
-  argued unobservable, the new one in the slice from the RTL alone, since the bench is
-  locked; none was removed by a change to the design (``runs/mutants.rst``).
+* Some mutants survive. In release 1.3 the slice catches 25 of 30, one under its bar of 26,
+  because two survivors are terms of the lanes' clock gate enables, which change power and
+  no output; the row stays open in ``signoff/pending``. Each survivor is argued from the
+  RTL, since the bench is locked, and none was removed by a change to the design
+  (``runs/mutants.rst``). The bench also lacks a packet whose header field ends on byte 16
+  of a last beat, which an off-by-one in the low-only read would corrupt (*Tonasket-HSB
+  design review*, G1); an assertion in the RTL catches that case in simulation.
+* The slice's input hold buffers are 232 in release 1.3, over the goal of 80 that release
+  1.2 set, because its port registers sit behind a deeper tree (``runs/power_rtl.rst``).
 * Sign-off's DRC covers the windows that it draws, not the whole die. The SRAMs are black
   boxes in DRC and LVS, and their timing views are typical only (``runs/signoff_second.rst``).
 * The scan flush is zero-delay and runs in shift mode only, so capture is not simulated.

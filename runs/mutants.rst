@@ -128,3 +128,47 @@ Reasons
     it.
 
 Sign-off draws each mutant in one instance. The scratch copies mutated every instance.
+
+Release 1.3
+-----------
+
+The slice's closing run of release 1.3 (``signoff_seventh.rst``) caught 24 of 30 and 17 of
+20 mutants, one of them proved equivalent and redrawn. The bar of the first draw is 26, so
+the row ``hsb_slice:mutants:all`` stays open in ``signoff/pending``. Four survivors are
+release 1.2's (4, 28, 29 and 94, 99 as 4, 26, 27, 94, 98 above, and 18 as 17). An earlier
+run of the same RTL on a wider slice had proved 18 equivalent and caught 25. The three new
+survivors are terms of the lanes' new clock gates:
+
+=======  =======  ================================================  ========================
+Number   Draw     Change                                            Why the ports never see it
+=======  =======  ================================================  ========================
+9        all      ``hsb_lane.v:88``, the lane gate's reset term     see (k)
+                  lost
+20       all      ``hsb_lane_walk.v:81``, ``busy`` without the      see (l)
+                  drain state
+101      control  ``hsb_lane_walk.v:81``, ``busy`` always high      see (m)
+=======  =======  ================================================  ========================
+
+(k) Without the term the lane's gate opens in reset only while the lane is not idle. An
+    idle lane's state registers already hold their reset values, and the counters of the
+    fetch (``read_beat``, ``reads_left``, ``returns_left``, ``return_index``) are loaded
+    again by the next assignment before any of them is used, since a read request and a
+    return need the load state. No output changes in two-state simulation. The term is
+    needed for a start from unknown values, which the four-state run covers and the mutant
+    run does not simulate. Sign-off's proof read the mutant as unequal in its first cycle.
+
+(l) The walk drains for one cycle between its walk and done states, and in that cycle the
+    fetch is still in its busy state, which holds the gate open by itself
+    (``hsb_lane_fetch.v``, the front state leaves busy on ``window_done``). Sign-off's proof
+    stopped undecided at its frame limit.
+
+(m) A gate held open changes power only. The review's ungated copies of every lane matched
+    the RTL on every cycle of all twelve bench runs (*Tonasket-HSB design review*, G2).
+
+Survivor 4 gained a second effect in release 1.3: on a low-only read the upper half of the
+read data holds an older word, and without the mask that word reaches the window past the
+stored end, where no walk reads it (reason (a)). The assertion that the review asked for
+(G1) fails on such a mask in simulation, but the mutant run reads the RTL without
+assertions. The review found one gap of the bench that no drawn mutant shows: a low-only
+limit of 17 bytes in place of 16 passes every run, since no packet has a header field
+ending on byte 16 of a last beat of 17 stored bytes. The locked bench needs such a packet.

@@ -310,3 +310,50 @@ What failed on the way
   The committed estimate (30 ohm/um) gives the best tree. Each of them ends over the goal
   of 30,000 placed cells, by the repair at the clock tree stage (about 1,200 buffers where
   release 1.2 needed none) and a deeper tree (512 clock buffers against 336).
+
+Result
+------
+
+Both levels by kind of cell, in mW on the workload run, before (closing run of release
+1.2) and after (sign-off runs of release 1.3's layouts, which its closing run rebuilt). The
+SRAMs' stated power (8.0 mW a slice, 10.0 mW at the top) is counted in the totals.
+
+==============================  ===========  ===========  ===========  ===========
+Kind                            slice, 1.2   slice, 1.3   top, 1.2     top, 1.3
+==============================  ===========  ===========  ===========  ===========
+SRAMs (views' clock, leakage)   2.227        2.089        5.012        5.013
+flops                           0.814        0.757        2.728        2.576
+clock tree buffers              0.831        0.717        1.963        1.782
+logic of synthesis              0.361        0.323        0.562        0.633
+slew and length repair buffers  0.245        0.196        0.618        0.605
+setup repair buffers            0.049        0.136        0.235        0.004
+clock gates                     0.105        0.082        0.211        0.199
+port buffers                    0.112        0.070        0.284        0.260
+hold buffers                    0.006        0.015        0.091        0.291
+level, with stated SRAM power   12.749       12.385       21.704       21.363
+whole block                                               72.70        70.90
+==============================  ===========  ===========  ===========  ===========
+
+The upper SRAM now runs on 31.0% of cycles against 36.2%, which saved 0.14 mW. The lanes'
+gates cut the ungated tree from 45 buffers (0.606 mW) to 26 (0.295 mW) and its gates from
+67 to 13; lane 0's gate is open on 84.3% of cycles and the idle lanes' on 6.7%, the cycles
+in which a descriptor waits. The top saved 0.34 mW, in its tree and flops, while its hold
+buffers rose from 1,113 to 1,689 (0.20 mW more), most of them on its ingress inputs. Its
+register mean at SS moved from 397.0 to 433.6 ps, since it is balanced against the slices'
+deeper trees.
+
+================================  ===========  ===========  ===========  ===========
+Figure                            slice, 1.2   slice, 1.3   top, 1.2     top, 1.3
+================================  ===========  ===========  ===========  ===========
+cells (census)                    28,266       29,793       24,330       24,052
+block cells                       137,394      143,224
+hold buffers behind slice inputs  49           232
+setup at SS, sign-off (ps)        +37.4        +21.0        +131.1       +53.4
+hold at FF, sign-off (ps)         +11.4        +11.7        +10.2        +10.3
+================================  ===========  ===========  ===========  ===========
+
+Both power goals are met. The slice's input hold buffers are over their goal of 80: its
+port registers now reach up to 7.3 ps after the register mean at FF, against 2.6 ps in
+release 1.2, behind the deeper tree of two gate levels, and each data input to a late
+register needs one or two buffers to keep the 30 ps budget. The top's setup fell from
++131.1 to +53.4 ps with its new placement and tree, above the +20 ps target.

@@ -161,6 +161,31 @@ The slice's setup on its first global routes, -151.3 ps, is the price of estimat
 at M4 and M5 values, which the global routes then correct; the repair on them closes it
 with 23.9 ps to spare, and the routed slice ends at +33.0 ps.
 
+Release 1.3, commit 258b727 (make signoff, 4 threads, 8 for detailed routing)
+----------------------------------------------------------------------------------
+
+Columns as above, with cells from the census. The slice estimates signal wires at
+30 ohm/um and 0.22 fF/um (``wire_estimate.rst``), the lanes have two levels of clock gates
+(``power_rtl.rst``). Hold on global routes is before their repair. The figures are those of
+the layouts that the closing run rebuilt (``signoff_seventh.rst``).
+
+=====  =================================  ========  ========  =========  ========  =====  ========
+Level  Stage                              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells
+=====  =================================  ========  ========  =========  ========  =====  ========
+slice  release 1.3, clock tree            +34.9     0         +11.0      n/a       n/a    n/a
+slice  release 1.3, global route          +18.9     0         -5.6       n/a       n/a    n/a
+slice  release 1.3, repaired              +15.6     0         +11.0      40 / 0    n/a    n/a
+slice  release 1.3, routed and repaired   +19.9     0         +12.6      n/a       0      29,793
+top    release 1.3, clock tree            +48.7     0         +11.0      n/a       n/a    n/a
+top    release 1.3, global route          +36.3     0         -13.4      n/a       n/a    n/a
+top    release 1.3, repaired              +36.3     0         +11.1      2 / 1     n/a    n/a
+top    release 1.3, routed and repaired   +47.1     0         +12.7      n/a       0      24,052
+=====  =================================  ========  ========  =========  ========  =====  ========
+
+The slice drops 16.0 ps from its clock tree to its first global routes, against 183.7 ps
+in release 1.2, so its placement and tree stages now read its routes closely. Its last
+figure is a result output, which sign-off reads at +21.0 ps.
+
 Sign-off runs
 -------------
 
