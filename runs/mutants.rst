@@ -172,3 +172,13 @@ stored end, where no walk reads it (reason (a)). The assertion that the review a
 assertions. The review found one gap of the bench that no drawn mutant shows: a low-only
 limit of 17 bytes in place of 16 passes every run, since no packet has a header field
 ending on byte 16 of a last beat of 17 stored bytes. The locked bench needs such a packet.
+
+The top's closing run caught 27 of 30 and 17 of 20, within both bars. Its survivors 5, 6
+and 9 and the control survivors 105 and 107 are release 1.2's 5, 6, 9, 104 and 105 above.
+Survivor 106 is new: ``hsb_lane.v:88``, the fetch's ``!idle`` term of the lane gate's enable
+lost in lane 1 of slice 3. The gate then stays shut while that lane loads its window with
+no descriptor waiting and its walk free, so its reads and returns would be lost. The bench
+passes because that lane, in that slice, works only while the queue holds another
+descriptor, which keeps the gate open; this was not checked cycle by cycle. It is listed as
+a weakness of the bench: a test that sends a packet to a lane other than 0 with no further
+descriptor behind it, so that the lane fetches with the scheduler's queue empty.
