@@ -178,7 +178,7 @@ and 9 and the control survivors 105 and 107 are release 1.2's 5, 6, 9, 104 and 1
 Survivor 106 is new: ``hsb_lane.v:88``, the fetch's ``!idle`` term of the lane gate's enable
 lost in lane 1 of slice 3. The gate then stays shut while that lane loads its window with
 no descriptor waiting and its walk free, so its reads and returns would be lost. The bench
-passes because that lane, in that slice, works only while the queue holds another
-descriptor, which keeps the gate open; this was not checked cycle by cycle. It is listed as
+most likely passes because that lane, in that slice, works only while the queue holds
+another descriptor, which keeps the gate open; this reading was not checked in simulation. It is listed as
 a weakness of the bench: a test that sends a packet to a lane other than 0 with no further
 descriptor behind it, so that the lane fetches with the scheduler's queue empty.
