@@ -971,7 +971,9 @@ record that shows it.
   RTL, since the bench is locked, and none was removed by a change to the design
   (``runs/mutants.rst``). The bench also lacks a packet whose header field ends on byte 16
   of a last beat, which an off-by-one in the low-only read would corrupt (*Tonasket-HSB
-  design review*, G1); an assertion in the RTL catches that case in simulation.
+  design review*, G1); an assertion in the RTL catches that case in simulation. The top's
+  new survivor 106 points to another gap: no test lets a lane other than 0 fetch with the
+  scheduler's queue empty.
 * The slice's input hold buffers are 232 in release 1.3, over the goal of 80 that release
   1.2 set, because its port registers sit behind a deeper tree (``runs/power_rtl.rst``).
 * Sign-off's DRC covers the windows that it draws, not the whole die. The SRAMs are black
