@@ -201,7 +201,7 @@ $(SLICE_ROUTED_VIEWS)/$(SLICE)_%.lib: $(SLICE_ROUTED_VIEWS)/%.sha
 
 # RELEASE
 # The hand-off and the top's own checks keep their results in a folder named by the release.
-RELEASE := 1.3
+RELEASE := 1.4
 RELEASE_LAYOUT := $(TOP_LAYOUT)
 RELEASE_FINAL := $(BUILD)/$(TOP)/final
 RELEASE_SYNTH := $(TOP_SYNTH)/$(TOP).v
@@ -527,18 +527,20 @@ ir-picture:
 	  --level $(TOP) top $(RELEASE_SIGNOFF) $(IR_REPORTS)/hsb_top.txt runs/pictures/$(TOP)_ir.png
 
 # SIGN-OFF
-# Release 1.2 from one clean checkout. The preflight stops the run before any build when a command or
-# module is missing. Both levels' layouts and views are built first, then the slice is signed off, since
-# the top's checks read its report, while our own checks that need only the final files run beside it.
-# The checks that read the top's report come last. Every step runs even after one fails, and the target
-# fails if any did.
+# The release from one clean checkout. The preflight stops the run before any build when a command or
+# module is missing, the cores are too few or another sign-off run is on the machine. Both levels'
+# layouts and views are built first, then the slice is signed off, since the top's checks read its
+# report, while our own checks that need only the final files run beside it. Each level is signed off
+# at the release bars, so nothing may stand open. The checks that read the top's report come last.
+# Every step runs even after one fails, and the target fails if any did.
 FILE_CHECKS := flat-timing scan-flush fourstate-final targets census abstract-check
 REPORT_CHECKS := ir-compare handoff
 SIGNOFF_JOBS := 6
+SIGNOFF_FLAGS := --release -j $(SIGNOFF_JOBS)
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 .PHONY: preflight
 preflight: tools-versions
-	@scripts/preflight.sh
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) THREADS=$(THREADS) scripts/preflight.sh
 
 # The floorplan IR estimate reads only the grid and the placement, and runs on one core for about half
 # an hour, so it runs beside the sign-off runs and its log is printed when it ends.
@@ -550,8 +552,8 @@ signoff: preflight
 	{ for check in $(FILE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo "$$check FAILED"; \
 	  done; } > $(SIGNOFF_LOGS)/file_checks.log 2>&1 & files=$$!; \
-	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(SLICE).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$files; cat $(SIGNOFF_LOGS)/file_checks.log; \
 	grep -q "FAILED$$" $(SIGNOFF_LOGS)/file_checks.log && status=1; \
 	wait $$estimate; estimated=$$?; cat $(IR_ESTIMATE_LOG); \
