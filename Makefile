@@ -212,12 +212,14 @@ RELEASE_BUILD := $(BUILD)/release-$(RELEASE)
 FLAT_FINALS := $(call final_files,$(SLICE)) $(foreach suffix,def v spef sdc,$(RELEASE_FINAL)/$(TOP).$(suffix))
 
 # HAND-OFF
-# Everything that chip integration takes, in one folder with a manifest. Each view comes from the routed
-# top in an OpenROAD session of its own, in a folder of its own that links to the top's database: the
-# abstract, one timing view for each corner and mode (one corner loaded), and each mode's constraints
-# as timed. The timing views are handed over once a corner where both modes give the same arcs, else
-# once a corner and mode. The IR reports come last, from make ir-estimate and from the top's whole
-# sign-off run. Those runs are not started here, and the hand-off fails without their reports.
+# Everything that chip integration takes, in one folder with a manifest. Each view comes from an OpenROAD
+# session of its own, in a folder of its own. The abstract and each mode's constraints as timed come from
+# the routed top's database, which the folder links to. One timing view for each corner and mode (one
+# corner loaded) is characterized from the final netlists and parasitics that the hand-off carries, with
+# each slice as its netlist, as flat timing sees it. The timing views are handed over once a corner where
+# both modes give the same arcs, else once a corner and mode. The IR reports come last, from make
+# ir-estimate and from the top's whole sign-off run. Those runs are not started here, and the hand-off
+# fails without their reports.
 HANDOFF := $(RELEASE_BUILD)/handoff
 HANDOFF_WORK := $(RELEASE_BUILD)/handoff_work
 HANDOFF_VIEWS_DIR := $(HANDOFF_WORK)/views
@@ -227,6 +229,7 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MOD
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP).$(mode).sdc)
 HANDOFF_VIEWS_SDC := constraints/$(TOP)_views.func.sdc constraints/$(TOP)_views.shift.sdc
 HANDOFF_ROUTED := $(RELEASE_LAYOUT)/11_eco.odb $(FLOW_COMMON) flow/settings_$(TOP).tcl $(TOP_SDC_ALL) $(SLICE_HANDOFF_VIEWS)
+HANDOFF_TIMED := $(foreach suffix,v spef,$(RELEASE_FINAL)/$(TOP).$(suffix) $(BUILD)/$(SLICE)/final/$(SLICE).$(suffix))
 HANDOFF_COPIES := $(foreach suffix,gds v spef,$(RELEASE_FINAL)/$(TOP).$(suffix)) $(foreach suffix,v spef,$(BUILD)/$(SLICE)/final/$(SLICE).$(suffix))
 IR_ROUTED := $(RELEASE_SIGNOFF)
 IR_PICTURE := runs/pictures/$(TOP)_ir.png
@@ -239,9 +242,10 @@ handoff_session = mkdir -p $(HANDOFF_WORK)/$(1)/reports \
 
 .PHONY: handoff-views abstract-check cases-abstract
 handoff_lef_words = $(call handoff_session,lef,flow/handoff_lef.tcl,HANDOFF_DIR=$(HANDOFF))
-handoff_lib_words = $(call handoff_session,$(1),flow/handoff_lib.tcl,HANDOFF_DIR=$(HANDOFF_VIEWS_DIR) \
-	CORNER=$(firstword $(subst _, ,$(1))) MODE=$(lastword $(subst _, ,$(1))) \
-	VIEWS_SDC=constraints/$(TOP)_views.$(lastword $(subst _, ,$(1))).sdc)
+handoff_lib_words = $(call layout_stage,$(TOP),$(HANDOFF_WORK)/$(1),$(RELEASE_FINAL)/$(TOP).v,flow/handoff_lib.tcl,\
+	HANDOFF_DIR=$(HANDOFF_VIEWS_DIR) CORNER=$(firstword $(subst _, ,$(1))) MODE=$(lastword $(subst _, ,$(1))) \
+	VIEWS_SDC=constraints/$(TOP)_views.$(lastword $(subst _, ,$(1))).sdc SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v \
+	TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef)
 handoff_sdc_words = $(call handoff_session,sdc_$(1),flow/handoff_sdc.tcl,HANDOFF_DIR=$(HANDOFF) MODE=$(1) \
 	MODE_SDC=constraints/$(TOP).$(1).sdc)
 
@@ -250,8 +254,8 @@ handoff_sdc_words = $(call handoff_session,sdc_$(1),flow/handoff_sdc.tcl,HANDOFF
 $(HANDOFF_WORK)/lef.sha: $(RELEASE_LAYOUT)/11_eco.odb FORCE | tools-versions
 	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_lef.tcl,$(handoff_lef_words))
 
-$(HANDOFF_WORK)/lib_%.sha: $(RELEASE_LAYOUT)/11_eco.odb FORCE | tools-versions
-	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_lib.tcl $(HANDOFF_VIEWS_SDC),$(call handoff_lib_words,$*))
+$(HANDOFF_WORK)/lib_%.sha: $(HANDOFF_TIMED) FORCE | tools-versions
+	$(call stamp,$(HANDOFF_TIMED) flow/handoff_lib.tcl flow/libraries.tcl $(TOP_SDC_ALL) $(HANDOFF_VIEWS_SDC),$(call handoff_lib_words,$*))
 
 $(HANDOFF_WORK)/sdc_%.sha: $(RELEASE_LAYOUT)/11_eco.odb FORCE | tools-versions
 	$(call stamp,$(HANDOFF_ROUTED) flow/handoff_sdc.tcl,$(call handoff_sdc_words,$*))
