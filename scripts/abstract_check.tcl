@@ -90,8 +90,9 @@ if {[regexp -line {^\[(WARNING|ERROR).*$} $sdc_text line]} {
 set_propagated_clock [all_clocks]
 
 # FLAT VIEW
-# The flat design characterized by the same command as the hand-off view, so
-# that any difference between them is the slices' abstraction.
+# The flat design characterized by the same command as the hand-off view,
+# which reads the same files, so that any difference between them lies in
+# what the two sessions were given.
 write_timing_model -library_name ${top}_flat_${corner}_$mode -cell_name $top $out
 if {![file exists $out]} {
   stop "no flat view written"
