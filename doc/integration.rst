@@ -343,11 +343,12 @@ View                         Contents and how it is made
                              bump sites, written from the routed top, with the supply pins
                              added from its special wires
 ``hsb_top_ss.lib``,          timing views at SS (0.63 V, 100 C), TT and FF, each written in a
-``hsb_top_tt.lib``,          session of its own with one corner loaded, from the routed top with
-``hsb_top_ff.lib``           its extracted parasitics and the slices' routed views, from an SDC
-                             without driving cells. Modes ``func`` and ``shift`` give the same
-                             arcs, so one view a corner serves both. Figures through the SRAMs
-                             rest on their typical-only views and are estimates.
+``hsb_top_tt.lib``,          session of its own with one corner loaded, from the final netlists
+``hsb_top_ff.lib``           and extracted parasitics of both levels below, with each slice as
+                             its netlist under its instance, from an SDC without driving cells.
+                             Modes ``func`` and ``shift`` give the same arcs, so one view a
+                             corner serves both. Figures through the SRAMs rest on their
+                             typical-only views and are estimates.
 ``hsb_top.v``,               final netlists of both levels with the scan chains stitched
 ``hsb_slice.v``
 ``hsb_top.spef``,            parasitics of each level, the slice's once for its four instances
@@ -369,8 +370,17 @@ both levels' final netlists and parasitics, arc class by arc class (input setup 
 to ``clk`` and ``pclk``, clock to output, the clock pins' insertion delay), within 5 ps,
 and the LEF with the routed DEF (outline, pin names, sides, layers and places). The 5 ps
 is the margin that the top's final repair keeps for the same difference between a view and
-flat timing. The largest difference in the closing run was 1.56 ps (SS, clock to output), and
-0.59 ps at FF.
+flat timing.
+
+Up to release 1.3 the views were written from the routed top with each slice as its own
+timing view. That view gives the slice's clock pin as a lumped load and its outputs as
+table drivers, so the arcs of the scan bits that pass straight to the slices were up to
+5.06 ps (SS) and 2.86 ps (FF) slower than flat timing on release 1.3's layout, and the
+check failed at SS. The views are now characterized from the same files as the flat side,
+and on that layout they agree with it to 0.00 ps on every arc (``runs/abstract_check.rst``).
+Against release 1.3's views, the clock-to-output arcs of ``scan_out`` 0 to 71 are up to
+5.06 ps faster, and the arcs of ``scan_in`` 0 to 71 ask up to 2.92 ps less hold and up to
+2.63 ps more setup. No other arc changes.
 
 What was not checked
 --------------------
