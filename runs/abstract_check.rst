@@ -77,7 +77,8 @@ check by +637 ps, as it must.
 Results
 -------
 
-``make abstract-check`` on the same build before and after the fix, largest difference
+``make abstract-check`` on the same build before the fix (commit 5fa7132) and after it
+(commit 28b8e6b, with the hand-off and flat views both written again), largest difference
 over every judged arc:
 
 ===========  ==============================================  ==========================
