@@ -267,6 +267,7 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/lef.sha
 $(HANDOFF_VIEWS_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib_%.sha
 	@echo "timing view of $(TOP), $*: $(HANDOFF_WORK)/$*/handoff_lib.log"
 	@$(call handoff_lib_words,$*)
+	@test -s $@ -a $@ -nt $< || { echo "$@ was not written"; exit 1; }
 
 $(HANDOFF)/$(TOP).%.sdc: $(HANDOFF_WORK)/sdc_%.sha
 	@echo "constraints of $(TOP), $*: $(HANDOFF_WORK)/sdc_$*/handoff_sdc.log"
@@ -303,7 +304,7 @@ abstract_flat = $(call flat_view,$(1),$(2),$(ABSTRACT_CHECK),\
 	TOP_NETLIST=$(RELEASE_FINAL)/$(TOP).v SLICE_NETLIST=$(BUILD)/$(SLICE)/final/$(SLICE).v \
 	TOP_SPEF=$(RELEASE_FINAL)/$(TOP).spef SLICE_SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef)
 
-$(ABSTRACT_CHECK)/flat_%.lib: $(FLAT_FINALS) scripts/abstract_check.tcl flow/libraries.tcl $(HANDOFF_VIEWS_SDC)
+$(ABSTRACT_CHECK)/flat_%.lib: $(FLAT_FINALS) scripts/abstract_check.tcl flow/libraries.tcl $(HANDOFF_VIEWS_SDC) $(TOP_SDC_ALL)
 	@echo "flat view, $*: $(ABSTRACT_CHECK)/flat_$*.log"
 	@$(call abstract_flat,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
 
