@@ -13,7 +13,7 @@ build (commit 258b727) it failed at SS in both modes::
     FAIL clk to output, late: scan_out[51] differs by +5.06 ps (cell_fall, slew 0 ps, load 46.08 fF), over 5 ps
     ABSTRACT TIMING hsb_top_ss_func.lib FAIL
 
-The same build gave this again with ``make abstract-check`` in this worktree. The figure
+The same build gave this again with ``make abstract-check``. The figure
 grew with each layout, from 1.56 ps in release 1.0 to 4.73 ps in release 1.2.
 
 Cause
@@ -68,7 +68,7 @@ slice linked to its netlist and its SPEF read under its instance, one corner a s
 from the views SDC. The flat view of the check is made from the same files, libraries,
 constraints and command. The two sides therefore agree by construction, whatever the
 slice's layout, and the check now guards that the views were written from the release's
-final files, constraints and corner. The slices' own views still serve the top's layout
+final files, constraints and corner. It no longer measures the error of the slices' own views, since neither side reads them. Those views still serve the top's layout
 flow, where flat timing covers their boundary error.
 
 While the script was written, a version that read SS's Liberty for the FF views failed the
