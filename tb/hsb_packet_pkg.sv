@@ -852,6 +852,11 @@ package hsb_packet_pkg;
         edges.push_back(finished(packet));
       end
 
+      // Inner addresses that end on the last stored byte of a partly filled last beat
+      for (int copy = 0; copy < 2; copy++) begin
+        edges = {edges, stored_end_set()};
+      end
+
       // Two edge cases, then one of the others
       for (int i = 0; i < edges.size(); i++) begin
         mixed.push_back(edges[i]);
@@ -860,6 +865,41 @@ package hsb_packet_pkg;
         end
       end
       return {mixed, list};
+    endfunction
+
+    // An inner IPv4 or IPv6 header ends 16 or 18 bytes into the last beat (byte 15 or 17), so its destination
+    // address reaches the last stored byte, first in the lower half of the beat and then across both halves.
+    // Each comes again with one byte more, 17 or 19 stored, which the next header cannot use. A last beat of
+    // 16 stored bytes is read from the lower SRAM alone.
+    static function packet_queue_t stored_end_set();
+      packet_queue_t list;
+      hsb_packet     packet;
+      logic [31:0]   address4;
+      logic [127:0]  address6;
+      for (int extra = 0; extra < 2; extra++) begin
+        packet = geneve_outer($sformatf("ipv4 to 16 bytes into the last beat, %0d more", extra), 7, 16'h6558);
+        packet.ethernet(48'h02_AA_00_00_00_01, 48'h02_BB_00_00_00_01, 16'h0800);
+        address4 = {16'h0A64, 8'(packet.serial) | 8'h80, 8'h7E};
+        packet.ipv4({8'd10, 24'(packet.serial)}, address4, 8'd17);
+        list.push_back(finished(packet, 112 + extra));
+
+        packet = geneve_outer($sformatf("ipv4 to 18 bytes into the last beat, %0d more", extra), 11, 16'h0800);
+        address4 = {16'h0A65, 8'h7E, 8'(packet.serial) | 8'h81};
+        packet.ipv4({8'd10, 24'(packet.serial)}, address4, 8'd6);
+        list.push_back(finished(packet, 114 + extra));
+
+        packet = geneve_outer($sformatf("ipv6 to 16 bytes into the last beat, %0d more", extra), 2, 16'h6558);
+        packet.ethernet(48'h02_AA_00_00_00_01, 48'h02_BB_00_00_00_01, 16'h86DD);
+        address6 = {112'h2001_0DB8_00DD_0000_0000_0000_0000, 8'(packet.serial) | 8'h80, 8'h7E};
+        packet.ipv6({96'h2001_0DB8_00CC_0000_0000_0000, 32'(packet.serial)}, address6, 8'd17);
+        list.push_back(finished(packet, 112 + extra));
+
+        packet = geneve_outer($sformatf("ipv6 to 18 bytes into the last beat, %0d more", extra), 6, 16'h86DD);
+        address6 = {112'h2001_0DB8_00DE_0000_0000_0000_0000, 8'h7E, 8'(packet.serial) | 8'h81};
+        packet.ipv6({96'h2001_0DB8_00CC_0000_0000_0000, 32'(packet.serial)}, address6, 8'd6);
+        list.push_back(finished(packet, 114 + extra));
+      end
+      return list;
     endfunction
 
     // Twelve headers fill the window exactly: Geneve, IPv6 and ten extension headers.
