@@ -844,6 +844,33 @@ module hsb_tb;
     end
   endtask
 
+  // Lanes 1 and 2 of every slice fetch a packet while the scheduler's queue is empty. Packets wait behind a full
+  // completion buffer, then go out at the retire rate: each slice gets one or two long walks, which hold its
+  // lower lanes, and then its last descriptor of the round. The packets that wait beside the fillers take lane 0
+  // in some slices, so the rounds shift them by one slice each time.
+  task automatic send_lone_lane_packets();
+    set_register(ADDR_ENGINE, ENGINE_ALL_EXTENSIONS);
+    for (int lane = 1; lane <= 2; lane++) begin
+      for (int shift = 0; shift < 4; shift++) begin
+        ready_percent = 0;
+        for (int i = 0; i < BACKLOG_FILLERS + shift; i++) begin
+          send_shape(plain_shape(), "lone lane filler", 0);
+        end
+        for (int holder = 0; holder < 4 * lane; holder++) begin
+          send(long_walk("lower lane holder", 10), 0);
+        end
+        for (int slice = 0; slice < 4; slice++) begin
+          send(finished(vxlan_walk($sformatf("alone for lane %0d", lane))), 0);
+        end
+        wait_sent();
+        repeat (200) @(negedge clk);
+        ready_percent = 100;
+        wait_records();
+      end
+    end
+    set_register(ADDR_ENGINE, RESET_CONFIG.engine);
+  endtask
+
   // Queues a packet behind the others
   task automatic send(input hsb_packet packet, input int gap = 0, input bit may_lose = 0);
     packet.gap = gap;
@@ -995,6 +1022,9 @@ module hsb_tb;
       send_shape(random_shape(1'b1, 1'b1), "random", ($urandom_range(0, 3) == 0) ? $urandom_range(0, 12) : 0);
     end
     wait_records();
+
+    // Upper lanes with nothing queued behind them
+    send_lone_lane_packets();
     check_accounting("smoke");
     expect_register(ADDR_RX_MAC_ERRORS, 32'(mac_error_records), "RX_MAC_ERRORS");
     if (mac_error_records == 0) begin
