@@ -100,6 +100,31 @@ module hsb_slice_port_checker (
     @(posedge clk) disable iff (!rst_n || settled < 4) grant_history[2] |-> res_tag == tag_delayed;
   endproperty
 
+  // RESETS
+  // Record beats are zero outside the two cycles after a grant in every cycle, resets included. This trail of
+  // grants is not cleared by a reset, and the check starts once a first reset has held two cycles, which clears
+  // a random start state.
+  logic [2:0] grant_trail;
+  logic [1:0] reset_trail;
+  logic       start_cleared;
+
+  initial begin
+    start_cleared = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    grant_trail <= {grant_trail[1:0], res_grant};
+    reset_trail <= {reset_trail[0], !rst_n};
+    if (reset_trail == 2'b11) begin
+      start_cleared <= 1'b1;
+    end
+  end
+
+  property beats_zero_in_every_cycle;
+    @(posedge clk) disable iff (!start_cleared)
+      (res_data != '0 || res_tag != '0 || res_last) |-> (grant_trail[1] || grant_trail[2]);
+  endproperty
+
   a_push_has_credit:         assert property (push_has_credit);
   a_credits_bounded:         assert property (credits_bounded);
   a_grant_has_request:       assert property (grant_has_request);
@@ -107,5 +132,6 @@ module hsb_slice_port_checker (
   a_last_beat_at_latency:    assert property (last_beat_at_latency);
   a_beats_only_after_grant:  assert property (beats_only_after_grant);
   a_tag_held_for_both_beats: assert property (tag_held_for_both_beats);
+  a_beats_zero_in_every_cycle: assert property (beats_zero_in_every_cycle);
 
 endmodule
