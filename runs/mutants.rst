@@ -182,3 +182,82 @@ most likely passes because that lane, in that slice, works only while the queue 
 another descriptor, which keeps the gate open; this reading was not checked in simulation. It is listed as
 a weakness of the bench: a test that sends a packet to a lane other than 0 with no further
 descriptor behind it, so that the lane fetches with the scheduler's queue empty.
+
+Release 1.4
+-----------
+
+The bench gained three tests for release 1.4, and mutants and coverage ran again at both
+levels on it. The RTL is unchanged, so the draw is release 1.3's. Each new test was checked
+against a scratch copy of the RTL outside the repository, with the change in every slice and
+lane, and for 106 in one lane at a time. The real RTL passes all twelve runs in 24.7 s.
+
+* Stored-end packets (commit 468ed91): inner IPv4 and IPv6 headers whose destination address
+  ends on the last stored byte, 16 and 18 bytes into a partly filled last beat, and the same
+  with one byte more. They go to every lane through the malformed run's lane set.
+* Lone upper lanes (commit 5f0fa14): in the smoke run, lanes 1 and 2 of every slice fetch a
+  packet with the scheduler's queue empty, behind long walks that hold the lower lanes.
+* Beats in reset (commit e370c8e): the slice port checker holds ``res_data``, ``res_last``
+  and ``res_tag`` at zero outside the two cycles after a grant in every cycle, resets and the
+  first cycle after each included.
+
+Review finding G1 is only partly testable. With the low-only limit at 18 the malformed run
+fails (``DST_ADDR`` of "ipv4 to 18 bytes into the last beat"). With the limit at 17 every run
+passes, and no port test can fail on it. Every header starts and ends on an even offset, so
+a header that holds byte 16 of a beat with 17 stored bytes ends past the stored count. The
+walk records no field of such a header, and the length bytes that it reads first lie inside
+the header's minimum size, before byte 16. A limit below 16 only clocks the upper SRAM on
+more reads.
+
+Survivor 106 of the top is caught. The scratch copy without the fetch term fails the smoke
+run in each of the eight upper lanes, lane 1 of slice 3 among them, with records missing or
+wrong.
+
+The other survivors still pass every run of the new bench on the scratch copy, from a start
+of all ones as sign-off runs them and, for 9, 20, 94 and 101, from a random start too. For
+the proofs that found a difference (slice 9 in frame 0, 101 in frame 1 and 28 in frame 2),
+two slices, one of them mutated, ran on the same unconstrained inputs with random resets
+for 20,000 cycles from a start of zeros and one of ones. No slice output differed for 9 or
+101. For 28 only ``res_last`` differed, after a grant with no record waiting, which the top
+never gives. The proof compares 604 points and the slice has 297 output bits, so its
+difference for 9 and 101 lies at a point inside the slice.
+
+=======  =======  ================================================  =========================
+Number   Level    Change                                            Reason, and proof log
+=======  =======  ================================================  =========================
+4        slice    last partial beat's byte mask lost                (a), proof4.log: no
+                                                                    difference in 6 frames
+5        top      the same mask, by the last-return compare         (a), proof5.log empty
+9        slice    lane gate's reset term                            (k), proof9.log: frame 0
+18       slice    ``vlans_after[0]`` stuck at 0                     (j), proved in this run
+20       slice    ``busy`` without the drain state                  (l), proof20.log: 7 frames
+28       slice    ``send`` without the order count check            (b), proof28.log: frame 2
+29       slice    status constant bit at walk start                 (c), proof29.log: 7 frames
+94       slice    ``step_valid`` not reset                          (d), proof94.log: 7 frames
+99       slice    ``ending`` stuck at 1 for ``status``              (c), proof99.log: 7 frames
+101      slice    ``busy`` always high                              (m), proof101.log: frame 1
+6        top      a constant of the bank's grant index              (e), proof6.log empty
+9        top      a stored-count bit stuck at 1 in one queue entry  (f), proof9.log empty
+105      top      output load on every free cycle                   (g), proof105.log empty
+107      top      APB idle while a request is up                    (h), proof107.log empty
+=======  =======  ================================================  =========================
+
+The proof logs are those of the release 1.3 closing runs of each level, and "7 frames" means
+that the proof stopped at its frame limit with no output failed. In every reachable state the
+fetch is busy while the walk drains (20), and an idle lane holds its reset state (9). The
+interface lets no walk read past the stored end, since a header's minimum size is checked
+against the stored count before any of its bytes is used and its full length before any
+field is recorded, so no test can show survivor 4 either. The
+scratch copies of 105 and 107, which are top logic, were not simulated.
+
+Sign-off's run of the slice on the new bench (``signoff run signoff/hsb_slice.toml --only
+design,bench,coverage,mutants``) drew the same mutants. It covered 403 of 403 lines and 162
+of 162 branches and caught 25 of 30 and 17 of 20::
+
+    OPEN  mutants      1 of 2 items passed, 461 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+Survivor 18 was proved equivalent in this run and replaced by 31, which the bench caught.
+On the same RTL its proof had stopped at the frame limit in release 1.3, so that figure moved
+with the proof and not with the bench. The survivors left are 4, 9, 20, 28 and 29, one over
+what the bar allows, and the row stays open in ``signoff/pending``. None of them changes a
+slice output that the top can cause, so no test of the bench can close it.
