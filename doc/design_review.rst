@@ -72,7 +72,9 @@ Findings
        wrote, mask bytes past the count, and end with ``TRUNCATED`` when a header runs past
        it.
      - ``shortframe`` (a short frame into a slot just used by a long one from another
-       flow), four-state reset simulation
+       flow), ``malformed`` (addresses that end on the last stored byte, on every lane),
+       four-state reset simulation. The mask of a last partial beat changes no port, since
+       no walk reads past the stored end (``runs/mutants.rst``).
    * - D4
      - ``rst_n`` falls at beat 5 of a 47-beat frame and rises 30 cycles later. Beats 38 to
        46 would be parsed as a new packet and get a record with no flag.
@@ -474,9 +476,12 @@ lane gate's enable after the reading; the bench passes on it.
      - Fixed. An assertion in ``hsb_lane_fetch`` requires the upper 16 bytes of the mask
        to be closed at the last return of a low-only read. With the limit at 17 it fails
        in ``throughput`` and ``smoke`` ("upper half kept from a low-only read"). The
-       mutant run reads the RTL without assertions, so the bench needs a test with a
-       field that ends on byte 16 of a last beat (listed in ``runs/mutants.rst``).
-     - ``tb/run.sh`` (the assertion, and its failure on the changed limit)
+       mutant run reads the RTL without assertions. No port test can show a limit of 17,
+       since every header ends on an even offset and so no header that the walk takes
+       holds byte 16 of such a beat (``runs/mutants.rst``, release 1.4).
+     - ``tb/run.sh`` (the assertion, and its failure on the changed limit), ``malformed``
+       (addresses that end 16 and 18 bytes into the last beat, on every lane, which fail
+       with the limit at 18)
    * - G2
      - The new enables change power only. Held open (the lane gate's enable at 1, the
        reset term of the lane gate stuck, ``walk_busy`` stuck, ``read_low_only`` at 0,
@@ -487,7 +492,8 @@ lane gate's enable after the reading; the bench passes on it.
        showed it on all twelve runs. Survivors of this kind are argued in
        ``runs/mutants.rst``. An enable narrowed instead (``walk_busy`` dropped) stops the
        lane and is caught.
-     - mutant runs of both levels
+     - mutant runs of both levels, ``smoke`` (lanes 1 and 2 of every slice fetch with the
+       scheduler's queue empty, which fails when the lane gate loses its fetch term)
    * - G3
      - The lane's gate sits at the top of the lane's tree, and its enable took the
        assignment, which the scheduler picks from every lane's idle state. At the clock
