@@ -965,15 +965,12 @@ record that shows it.
 * The estimate's region caps rest on the top's workload run of commit 838eb44, in which the
   west end drew 4.0 times its placed share against a cap of 4.5 times (IR budget,
   ``runs/signoff_third.rst``).
-* Some mutants survive. In release 1.3 the slice catches 25 of 30, one under its bar of 26,
-  because two survivors are terms of the lanes' clock gate enables, which change power and
-  no output; the row stays open in ``signoff/pending``. Each survivor is argued from the
-  RTL, since the bench is locked, and none was removed by a change to the design
-  (``runs/mutants.rst``). The bench also lacks a packet whose header field ends on byte 16
-  of a last beat, which an off-by-one in the low-only read would corrupt (*Tonasket-HSB
-  design review*, G1); an assertion in the RTL catches that case in simulation. The top's
-  new survivor 106 points to another gap: no test lets a lane other than 0 fetch with the
-  scheduler's queue empty.
+* Some mutants survive. With the bench of release 1.4 the slice catches 25 of 30, one under
+  its bar of 26, and the row stays open in ``signoff/pending``. Its five survivors change no
+  slice output that the top can cause, and none was removed by a change to the design
+  (``runs/mutants.rst``). A low-only read limit of 17 in place of 16 is seen only by the
+  RTL's assertion, since no header that a walk takes holds byte 16 of a beat with 17 stored
+  bytes (*Tonasket-HSB design review*, G1).
 * The slice's input hold buffers are 232 in release 1.3, over the goal of 80 that release
   1.2 set, because its port registers sit behind a deeper tree (``runs/power_rtl.rst``).
 * Sign-off's DRC covers the windows that it draws, not the whole die. The SRAMs are black
