@@ -194,9 +194,10 @@ lane, and for 106 in one lane at a time. The real RTL passes all twelve runs in 
 * Stored-end packets (commit 468ed91): inner IPv4 and IPv6 headers whose destination address
   ends on the last stored byte, 16 and 18 bytes into a partly filled last beat, and the same
   with one byte more. They go to every lane through the malformed run's lane set.
-* Lone upper lanes (commit 5f0fa14): in the smoke run, lanes 1 and 2 of every slice fetch a
-  packet with the scheduler's queue empty, behind long walks that hold the lower lanes.
-* Beats in reset (commit e370c8e): the slice port checker holds ``res_data``, ``res_last``
+* Lone upper lanes (commit 97b6ccf): in the smoke run, lanes 1 and 2 of every slice fetch a
+  packet with the scheduler's queue empty, behind long walks that hold the lower lanes. This
+  closes the gap that release 1.3 named for survivor 106, a lane gate without its fetch term.
+* Beats in reset (commit d799e14): the slice port checker holds ``res_data``, ``res_last``
   and ``res_tag`` at zero outside the two cycles after a grant in every cycle, resets and the
   first cycle after each included.
 
@@ -208,9 +209,11 @@ walk records no field of such a header, and the length bytes that it reads first
 the header's minimum size, before byte 16. A limit below 16 only clocks the upper SRAM on
 more reads.
 
-Survivor 106 of the top is caught. The scratch copy without the fetch term fails the smoke
-run in each of the eight upper lanes, lane 1 of slice 3 among them, with records missing or
-wrong.
+A lane gate without its fetch term fails the smoke run in each of the eight upper lanes,
+lane 1 of slice 3 among them, with records missing or wrong. Survivor 106 itself is another
+change, though. It holds ``idle`` at 0 where the gate's enable reads it, so ``!idle`` is 1 and
+that lane's gate never closes, which changes power only (reason (m)). Release 1.3's record
+read it as the term lost, and the top's run on the new bench keeps it as a survivor.
 
 The other survivors still pass every run of the new bench on the scratch copy, from a start
 of all ones as sign-off runs them and, for 9, 20, 94 and 101, from a random start too. For
@@ -238,6 +241,7 @@ Number   Level    Change                                            Reason, and 
 6        top      a constant of the bank's grant index              (e), proof6.log empty
 9        top      a stored-count bit stuck at 1 in one queue entry  (f), proof9.log empty
 105      top      output load on every free cycle                   (g), proof105.log empty
+106      top      lane gate held open by ``idle`` at 0              (m), proof106.log empty
 107      top      APB idle while a request is up                    (h), proof107.log empty
 =======  =======  ================================================  =========================
 
@@ -247,7 +251,8 @@ fetch is busy while the walk drains (20), and an idle lane holds its reset state
 interface lets no walk read past the stored end, since a header's minimum size is checked
 against the stored count before any of its bytes is used and its full length before any
 field is recorded, so no test can show survivor 4 either. The
-scratch copies of 105 and 107, which are top logic, were not simulated.
+scratch copies of 105 and 107, which are top logic, were not simulated, and neither was
+106 as sign-off applies it.
 
 Sign-off's run of the slice on the new bench (``signoff run signoff/hsb_slice.toml --only
 design,bench,coverage,mutants``) drew the same mutants. It covered 403 of 403 lines and 162
@@ -261,3 +266,18 @@ On the same RTL its proof had stopped at the frame limit in release 1.3, so that
 with the proof and not with the bench. The survivors left are 4, 9, 20, 28 and 29, one over
 what the bar allows, and the row stays open in ``signoff/pending``. None of them changes a
 slice output that the top can cause, so no test of the bench can close it.
+
+The top's run on the new bench (``signoff run signoff/hsb_top.toml --only
+design,bench,coverage,mutants``) drew the same mutants. It covered 938 of 938 lines and 359 of
+359 branches and passed both bars with the same six survivors as release 1.3::
+
+    PASS  mutants      2 of 2 items passed, 827 s
+
+=========  ===========================  ===========================
+Draw       Release 1.3 closing runs     Release 1.4 bench
+=========  ===========================  ===========================
+slice all  24 of 30                     25 of 30 (18 proved)
+slice ctl  17 of 20                     17 of 20
+top all    27 of 30                     27 of 30
+top ctl    17 of 20                     17 of 20
+=========  ===========================  ===========================
