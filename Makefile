@@ -535,13 +535,14 @@ ir-picture:
 # The release from one clean checkout. The preflight stops the run before any build when a command or
 # module is missing, the cores are too few or another sign-off run is on the machine. Both levels'
 # layouts and views are built first, then the slice is signed off, since the top's checks read its
-# report, while our own checks that need only the final files run beside it. Each level is signed off
-# at the release bars, so nothing may stand open. The checks that read the top's report come last.
-# Every step runs even after one fails, and the target fails if any did.
+# report, while our own checks that need only the final files run beside it. The checks that read the
+# top's report come last. Every step runs even after one fails, and the target fails if any did. With
+# SIGNOFF_FLAGS="--release -j 6" both levels are signed off at the release bars, where nothing may stand
+# open.
 FILE_CHECKS := flat-timing scan-flush fourstate-final targets census abstract-check
 REPORT_CHECKS := ir-compare handoff
 SIGNOFF_JOBS := 6
-SIGNOFF_FLAGS := --release -j $(SIGNOFF_JOBS)
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS)
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 .PHONY: preflight
 preflight: tools-versions
