@@ -25,10 +25,9 @@ source [file join $flow_dir clock_advance.tcl]
 # CONSTRAINTS AGAIN
 # Port budgets count from the mean arrival at the registers, which only the
 # built tree gives.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_port_budgets
 report_clock_skew -setup > $reports/cts_skew.txt
 report_clock_skew -hold >> $reports/cts_skew.txt
 
@@ -42,6 +41,7 @@ check_placement -verbose
 
 # REPORT
 estimate_parasitics -placement
+read_port_budgets
 report_stage_timing cts
 source [file join $flow_dir .. scripts clock_report.tcl]
 foreach clock [all_clocks] {

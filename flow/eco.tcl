@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 
 # TIMING ON EXTRACTED WIRES
 time_extracted $results/10_route.spef
+read_port_budgets
 report_stage_timing eco_before
 
 # REPAIR
@@ -34,6 +35,7 @@ check_placement -verbose
 save_stage 11_eco
 
 time_extracted $results/11_eco.spef
+read_port_budgets
 report_stage_timing eco
 source [file join $flow_dir .. scripts clock_report.tcl]
 foreach clock [all_clocks] {

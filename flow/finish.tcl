@@ -16,6 +16,7 @@ write_verilog -include_pwr_gnd $final/${name}_power.v
 
 # PARASITICS AND CONSTRAINTS
 time_extracted $final/$name.spef
+read_port_budgets
 write_sdc $final/$name.sdc
 
 # REPORT

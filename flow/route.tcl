@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 load_stage 9_route_global
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+read_port_budgets
 
 # Detailed routing starts only from a route that nearly meets timing.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $route_setup_floor} {
@@ -32,4 +33,5 @@ save_stage 10_route
 # TIMING ON EXTRACTED WIRES
 # Extraction drops the router's patches, so it comes after the checkpoint.
 time_extracted $results/10_route.spef
+read_port_budgets
 report_stage_timing route

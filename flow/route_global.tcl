@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 # Without -allow_congestion the stage stops on any overflow.
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage_timing route_global
 
 # REPAIR ON GLOBAL ROUTES
@@ -19,6 +20,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage_timing route_repaired
 
 save_stage 9_route_global

@@ -127,6 +127,17 @@ proc time_extracted {spef} {
   read_spef $spef
 }
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick when they are read. Read before the clock nets had
+# parasitics, they picked a register 8 ps before the mean at SS and 13 ps at
+# FF, which sign-off, reading the extracted wires first, does not. Every
+# stage after the tree reads them again once its wires are timed.
+proc read_port_budgets {{sdc ""}} {
+  set ::clock_tree_built 1
+  read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
+  set_propagated_clock [all_clocks]
+}
+
 # Writes the block's LEF abstract. The top sees M1 to M5 as taken over the
 # whole block, since its routes are kept out of it, and M6 as taken
 # everywhere but in the bands. The band blockages themselves are dropped so

@@ -18,5 +18,6 @@ if {$view eq "lef"} {
   # The views SDC has no driving cell, which would otherwise count into every
   # arc, and the routed slice's own parasitics stand for its wires.
   read_spef $results/11_eco.spef
+  read_port_budgets $::env(VIEWS_SDC)
   write_timing_model -library_name ${name}_$view -cell_name $name $views/${name}_$view.lib
 }
