@@ -22,6 +22,77 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
 source [file join $flow_dir scan_reorder.tcl]
 source [file join $flow_dir clock_advance.tcl]
 
+# EARLY INPUT REGISTERS
+# A data input's hold rests on its register's clock against the register
+# nearest the mean, and the tree spreads port registers by up to 18 ps.
+# Every tree buffer that clocks only input registers takes the SLVT cell of
+# its size, which puts those registers a set share of their insertion ahead
+# of the rest, on the early side of the mean.
+if {[info exists port_register_inputs]} {
+  set block [ord::get_db_block]
+  set input_registers {}
+  foreach bterm [$block getBTerms] {
+    set data 0
+    foreach pattern $port_register_inputs {
+      if {[string match $pattern [$bterm getName]]} {
+        set data 1
+      }
+    }
+    if {[$bterm getIoType] ne "INPUT" || !$data || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+      dict set input_registers [[lindex $loads 0] getInst] 1
+    }
+  }
+
+  proc clocks_only {net registers} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUFx} [[$inst getMaster] getName]]} {
+        if {![clocks_only [[$inst findITerm Y] getNet] $registers]} {
+          return 0
+        }
+      } elseif {![dict exists $registers $inst]} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![regexp {^(BUFx\w+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      continue
+    }
+    if {[clocks_only [[$inst findITerm Y] getNet] $input_registers]} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+      incr swapped
+    }
+  }
+  puts "early input registers: $swapped tree buffers to SLVT, [dict size $input_registers] input registers"
+}
+
 # CONSTRAINTS AGAIN
 # Port budgets count from the mean arrival at the registers, which only the
 # built tree gives.
