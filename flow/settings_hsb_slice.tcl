@@ -53,9 +53,6 @@ set clock_cluster_diameter 100
 # Buffer levels by which the SRAMs' clock gates move up the built tree
 set advance_sram_levels 2
 
-# Data inputs whose registers are clocked early
-set port_register_inputs {rst_n hw_* desc_valid desc_data* desc_tag* res_grant cfg_*}
-
 # REPAIR
 # Hold aims 1 ps past the +10 ps that sign-off must show at FF, here and on
 # the extracted wires of the last stage, so that no end is padded for slack
