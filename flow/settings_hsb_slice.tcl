@@ -17,6 +17,13 @@ set place_density 0.5
 set_placement_padding -global -left 1 -right 1
 set place_congestion_target 0.8
 
+# PORTS
+# Input buffer of the data inputs: 24 ps at FF into a register beside it,
+# against 15 ps for a BUFx2, and the size of one. The scan inputs keep the
+# buffer that port buffering picks by itself.
+set input_delay_cell HB2xp67_ASAP7_75t_R
+set scan_input_buffer BUFx3_ASAP7_75t_SL
+
 # SCAN
 # Every scan bit of the slice is free for its own chains, all on clk.
 set scan_main_clock clk
