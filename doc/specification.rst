@@ -653,6 +653,33 @@ hold repair keeps every input at or after it. The flat timing of both levels at 
 input of every copy in the same frame and fails where it comes before the budget, and its
 hold slack across the boundary must be at least +10 ps.
 
+Inside the slice, a data input's hold at FF is the budget plus its own path, less the
+clock term, the hold uncertainty and the register's hold time. Its register stands near
+its pin, so its own path is its port buffer and a few microns of wire. The clock term is
+the capture register's offset from the reference register and the derate spread of both
+clock paths, about 15 ps at FF, since the timer gives a port delay's reference path no
+reconvergence credit. The tree puts port registers up to about 10 ps either side of the
+mean, and from one layout to the next:
+
+=========================================  =============  =============
+Part, at FF (ps)                           BUFx2          HB2xp67
+=========================================  =============  =============
+budget                                     30             30
+port buffer and wire                       18             26
+clock term, register 10 ps late or early   -25 to -5      -25 to -5
+hold uncertainty                           -8             -8
+library hold time, at most                 -5             -5
+slack before repair                        10 to 30       18 to 38
+=========================================  =============  =============
+
+The layout repairs hold to +11 ps, so with a BUFx2 about half the inputs would get a hold
+buffer, as chance placed their registers. Each data input's port buffer is therefore the
+delay cell ``HB2xp67``, of a BUFx2's size, which keeps every input at least 7 ps past the
+repair's aim. At SS it costs about 25 ps of the slice's 300 ps, and setup repair trades
+it for a faster buffer where an input has a long wire, whose own delay then gives the
+hold. The constraints are read after each stage's wires are timed, so that the flow
+counts the budget from the register that sign-off takes.
+
 The scan inputs keep a least delay of 0, since they come straight from the top's own scan
 ports. Outputs keep a least delay of 0 as well: the top's capture registers are repaired
 against the slice's view, which states the slice's own clock to output.
