@@ -52,6 +52,7 @@ set route_top_layer M7
 # ECO
 set eco_setup_margin 0
 # Sign-off times each corner alone, and at FF alone the port budgets count
-# from another register than with both corners loaded, up to 1.2 ps later
-# at the ingress ports.
-set eco_hold_margin 12.5
+# from another register than with both corners loaded. Picked on extracted
+# wires, that register put the ingress inputs 3.8 ps worse at sign-off than
+# in the flow (+8.8 against +12.6 ps).
+set eco_hold_margin 14.5
