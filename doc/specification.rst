@@ -447,7 +447,11 @@ every lane's state and came 276 ps late at a gate so high in the tree. At the to
 status counters' gates hang below one gate that opens on any event or counter clear. In
 shift mode ``scan_en`` opens every gate at both levels. The tree builder balances the
 branches behind two gates against the rest, so no gate is moved by hand except the SRAMs'.
-No port register sits behind two gates.
+No port register sits behind two gates. The second level costs the slice about 27 ps of
+insertion at SS, a lane gate and the buffer below it, since the builder balances every
+branch to it. The gate could drive its sub-gates without that buffer and win back 25 to
+30 ps, but the builder cannot leave one inner net unbuffered, and a tree edited after the
+build must be balanced again by hand, so we keep it (``runs/slice_boundary.rst``).
 
 The SRAM clock pins stay on the register tree behind their wrappers' clock gates while
 the tree is built. Taken off the tree during the build and joined again after it, they came

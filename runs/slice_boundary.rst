@@ -65,7 +65,7 @@ Fix
 * Every stage after the tree reads the constraints again once its wires are timed
   (``read_port_budgets`` in ``flow/stage.tcl``): after the placement estimate at the tree,
   after the global-route estimate, and after each extraction, in the timing views too.
-  The flow's port paths then match sign-off's to within about 2 ps, its repair sees the
+  The flow's setup then matches sign-off's to within about 3 ps, its repair sees the
   input wires, and it pads no input that meets hold.
 * Each data input's port buffer is a delay cell, ``HB2xp67_ASAP7_75t_R`` (24 ps at FF
   into a register beside it, against 15 ps for a BUFx2, and of the same size), so that
@@ -118,9 +118,64 @@ sign-off figures, the others sign-off's ``slack`` runs on each layout
 (``build/signoff/slice_slack_N``) where not marked flow. The scan inputs hold the rest of
 each count, 28 to 39 buffers, since their budget is 0 ps.
 
+A layout of commit 1ad7f99 with the tree's cluster diameter at 95 um in place of 100 um
+came out the same to every figure, so it is not a column.
+
 With the delay cells the worst setup path at sign-off is ``hw_en`` into the write gate's
 enable, +30.9 ps, and the result outputs have +80.2 ps. The worst hold at FF is a scan
 input, +10.8 ps. The routed layout has no router violation.
+
+The write gate's enable comes straight from the ``hw_en`` pin, and the gate sits one buffer
+below the root, so its clock (105.9 ps at SS) is 158.6 ps ahead of the reference register
+(264.5 ps, late) from which the input's 700 ps count. Of the slice's 300 ps, that leaves
+141.4 ps for 28 ps of pin, buffer and wire, the ICG's setup time of 52.5 ps and the 30 ps
+uncertainty. The slack falls as the insertion below the gate grows: +47.6 ps on the first
+layout (register mean 233.3 ps at SS) and +30.9 ps on the last (243.2 ps)::
+
+    0.7000    0.9645 ^ input external delay
+    0.0043    0.9688 ^ hw_en (in)
+    0.0177    0.9864 ^ input29201/Y (BUFx12f_ASAP7_75t_SL)
+    0.0061    0.9925 ^ u_bank.u_write_gate.u_icg/ENA (ICGx5_ASAP7_75t_L)
+              1.1059 ^ u_bank.u_write_gate.u_icg/CLK (ICGx5_ASAP7_75t_L)
+              1.0234   data required time
+
+Top
+---
+
+The top was built again on the last slice (``make finish-top``), with the same change to
+its own stages: its port budgets now also count from the register that sign-off takes.
+Its sign-off ``slack`` run (``build/signoff/top_slack_1``) then read +86.8 ps of setup
+and +8.8 ps of hold at FF, on ``rx_axis_tdata[187]`` into ``u_rx_ingress.in_data[187]``,
+where the flow had read +12.6 ps. At FF alone, sign-off counts the ingress budgets from
+another register than the flow does with both corners loaded, 3.8 ps later for these
+inputs (1.2 ps in release 1.2). The top's ECO now repairs hold to +14.5 ps in place of
++12.5 ps (commit 336a177), and the second build is the result.
+
+===================================  ============  ===============  ===============
+Figure                               release 1.3   1ad7f99          336a177
+===================================  ============  ===============  ===============
+setup at SS, sign-off (ps)           +53.4         +86.8            +86.8
+hold at FF, sign-off (ps)            +10.3         +8.8             +9.9
+setup and hold, flow (ps)            +47.1, +12.7  +77.2, +12.6     +77.2, +14.6
+hold buffers                         1,689         1,411            1,448
+of them behind its input pins        1,211         769              778
+register mean at SS (ps)             433.6         446.8            446.8
+port registers from the mean (ps)    14.6          18.8             18.8
+cells (census), block                24,052        23,823, 143,323  23,860, 143,360
+flat setup at SS, hold at FF (ps)    +42.7, +12.6  +45.4, +12.6     +45.4, +12.6
+slice inputs after the budget, FF    33.0          38.2             38.2
+abstract check at SS                 5.06          5.05             5.05
+===================================  ============  ===============  ===============
+
+The second build still misses the specification's +10 ps of hold at FF by 0.1 ps, on
+``rx_axis_tdata[111]`` into ``u_rx_ingress.in_data[111]`` (``build/signoff/top_slack_2``),
+where the flow read +14.6 ps: the gap between the flow's reference and sign-off's at FF
+grew to 4.7 ps with the new hold buffers. Repairing the ingress hold with the FF corner
+alone loaded, as sign-off times it, is the next step; a larger margin only chases the gap.
+
+Flat timing passes in both modes at both corners. The abstract check still fails at SS by
+about 0.05 ps on a scan output (``scan_out[25]``, ``scan_out[51]`` in release 1.3), and
+passes at FF and on the LEF.
 
 Lane gate level
 ---------------
@@ -138,12 +193,18 @@ The gate could drive its sub-gates directly, which takes out the 32 ps buffer, a
 other branches would then need one buffer less before their gates, so the insertion would
 fall by about 25 to 30 ps at SS, near release 1.2's figure. The builder offers no way to
 leave one net in the middle of the tree unbuffered, and a tree edited after the build must
-be balanced again by hand. The top gains only where its own mean falls with the slices'.
-We made no change.
+be balanced again by hand. The write gate's enable path above would gain as much, and the
+top only where its own mean falls with the slices' (446.8 ps at SS on the new slice, which
+put its register mean 13 ps later than in release 1.3). We made no change.
 
 Not checked
 -----------
 
-* Whole sign-off of the new slice and top (only ``slack`` and ``electrical`` ran), and the
-  scan flush, four-state simulation and targets on the new netlists.
-* Power on the workload run. The delay cells replace port buffers one for one.
+* Whole sign-off of the new slice and top. The slice ran ``slack``, ``electrical`` and
+  ``power``, the top ``slack`` alone. The scan flush, the four-state simulation and the
+  top's targets were not run on the new netlists; the slice's targets pass (placed
+  utilization 53.52%, SLVT 7.3%).
+* The top's power and IR drop. The slice's power on the workload run
+  (``build/signoff/slice_power_1``) is 12.395 mW, against 12.385 mW in release 1.3 and
+  the goal of 12.5 mW.
+* Only one layout tested the delay cells against a changed placement (density 0.51).

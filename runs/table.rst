@@ -186,14 +186,15 @@ The slice drops 16.0 ps from its clock tree to its first global routes, against 
 in release 1.2, so its placement and tree stages now read its routes closely. Its last
 figure is a result output, which sign-off reads at +21.0 ps.
 
-Release 1.4 slice boundary, commits cad561c and 1ad7f99 (4 threads, 8 for detailed routing)
--------------------------------------------------------------------------------------------
+Release 1.4 slice boundary, commits cad561c, 1ad7f99 and 336a177 (4 threads, 8 for detailed routing)
+----------------------------------------------------------------------------------------------------
 
 Columns as above, with cells from the census. Both slices are built from release 1.3's
 netlist; the first reads its constraints after each stage's wires are timed (commit
 cad561c), the second also gives its data inputs delay cells as port buffers (commit
-1ad7f99), and the top is built on the second. Hold on global routes is before their
-repair. The trials between them are in ``slice_boundary.rst``.
+1ad7f99), and the top is built on the second, its ECO repairing hold to +14.5 ps (commit
+336a177). Hold on global routes is before their repair. The trials between them are in
+``slice_boundary.rst``.
 
 =====  =================================  ========  ========  =========  ========  =====  ========
 Level  Stage                              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells
@@ -206,17 +207,19 @@ slice  1ad7f99, clock tree                +16.5     0         +11.0      n/a    
 slice  1ad7f99, global route              +16.2     0         -9.0       n/a       n/a    n/a
 slice  1ad7f99, repaired                  +16.2     0         +11.1      62 / 0    n/a    n/a
 slice  1ad7f99, routed and repaired       +31.7     0         +12.6      n/a       0      29,875
-top    1ad7f99, clock tree                +80.6     0         +11.0      n/a       n/a    n/a
-top    1ad7f99, global route              +63.4     0         -15.8      n/a       n/a    n/a
-top    1ad7f99, repaired                  +63.4     0         +11.0      1 / 1     n/a    n/a
-top    1ad7f99, routed and repaired       +77.2     0         +12.6      n/a       0      23,823
+top    336a177, clock tree                +80.6     0         +11.0      n/a       n/a    n/a
+top    336a177, global route              +63.4     0         -15.8      n/a       n/a    n/a
+top    336a177, repaired                  +63.4     0         +11.0      1 / 1     n/a    n/a
+top    336a177, routed and repaired       +77.2     0         +14.6      n/a       0      23,860
 =====  =================================  ========  ========  =========  ========  =====  ========
 
 Sign-off's ``slack`` runs on these layouts read the slice at +47.6 ps of setup and +10.7 ps
 of hold (cad561c, ``hw_en`` into the write gate's enable and a scan input) and at +30.9 ps and
 +10.8 ps (1ad7f99, the same two ends). Flat timing on the second slice and its top gives
 +45.4 ps of setup at SS and +12.6 ps of hold at FF between registers, with every slice data
-input changing 38.2 ps or more after its budget's edge at FF (budget 30 ps).
+input changing 38.2 ps or more after its budget's edge at FF (budget 30 ps). Sign-off's
+``slack`` run of the top (336a177) reads +86.8 ps of setup and +9.9 ps of hold at FF, on an
+ingress input, 0.1 ps short of the specification's +10 ps.
 
 Sign-off runs
 -------------
