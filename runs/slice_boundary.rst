@@ -4,7 +4,7 @@ Slice boundary
 Release 1.3 left the slice's boundary unsteady. Its input hold buffers went from 49 to 232
 between small changes of the release, and earlier records show 56 to 302. Its worst setup
 path at sign-off was +21.0 ps, against +37.4 ps in release 1.2. We read both from the
-copy of release 1.3's closing build (commit 258b727), in single-corner sessions on the
+copy of release 1.3's closing build (commit 258b727), timed one corner at a time on the
 routed slice with its own extraction, and from its sign-off report.
 
 Causes
