@@ -447,7 +447,11 @@ every lane's state and came 276 ps late at a gate so high in the tree. At the to
 status counters' gates hang below one gate that opens on any event or counter clear. In
 shift mode ``scan_en`` opens every gate at both levels. The tree builder balances the
 branches behind two gates against the rest, so no gate is moved by hand except the SRAMs'.
-No port register sits behind two gates.
+No port register sits behind two gates. The second level costs the slice about 27 ps of
+insertion at SS, a lane gate and the buffer below it, since the builder balances every
+branch to it. The gate could drive its sub-gates without that buffer and win back 25 to
+30 ps, but the builder cannot leave one inner net unbuffered, and a tree edited after the
+build must be balanced again by hand, so we keep it (``runs/slice_boundary.rst``).
 
 The SRAM clock pins stay on the register tree behind their wrappers' clock gates while
 the tree is built. Taken off the tree during the build and joined again after it, they came
@@ -652,6 +656,33 @@ hold repair keeps every input at or after it. The flat timing of both levels at 
 (``make flat-timing``) is the proof. It measures the earliest change behind every data
 input of every copy in the same frame and fails where it comes before the budget, and its
 hold slack across the boundary must be at least +10 ps.
+
+Inside the slice, a data input's hold at FF is the budget plus its own path, less the
+clock term, the hold uncertainty and the register's hold time. Its register stands near
+its pin, so its own path is its port buffer and a few microns of wire. The clock term is
+the capture register's offset from the reference register and the derate spread of both
+clock paths, about 15 ps at FF, since the timer gives a port delay's reference path no
+reconvergence credit. The tree puts port registers up to about 10 ps either side of the
+mean, and from one layout to the next:
+
+=========================================  =============  =============
+Part, at FF (ps)                           BUFx2          HB2xp67
+=========================================  =============  =============
+budget                                     30             30
+port buffer and wire                       18             26
+clock term, register 10 ps late or early   -25 to -5      -25 to -5
+hold uncertainty                           -8             -8
+library hold time, at most                 -5             -5
+slack before repair                        10 to 30       18 to 38
+=========================================  =============  =============
+
+The layout repairs hold to +11 ps, so with a BUFx2 about half the inputs would get a hold
+buffer, as chance placed their registers. Each data input's port buffer is therefore the
+delay cell ``HB2xp67``, of a BUFx2's size, which keeps every input at least 7 ps past the
+repair's aim. At SS it costs about 25 ps of the slice's 300 ps, and setup repair trades
+it for a faster buffer where an input has a long wire, whose own delay then gives the
+hold. The constraints are read after each stage's wires are timed, so that the flow
+counts the budget from the register that sign-off takes.
 
 The scan inputs keep a least delay of 0, since they come straight from the top's own scan
 ports. Outputs keep a least delay of 0 as well: the top's capture registers are repaired
