@@ -53,6 +53,7 @@ set route_top_layer M7
 set eco_setup_margin 0
 # Sign-off times each corner alone, and at FF alone the port budgets count
 # from another register than with both corners loaded. Picked on extracted
-# wires, that register put the ingress inputs 3.8 ps worse at sign-off than
-# in the flow (+8.8 against +12.6 ps).
-set eco_hold_margin 14.5
+# wires, that register put the ingress inputs up to 4.7 ps worse at sign-off
+# than in the flow (+9.9 against +14.6 ps), so the margin is the +10 ps bar,
+# that gap and 1.8 ps for the repair's own spread.
+set eco_hold_margin 16.5
