@@ -1002,8 +1002,9 @@ record that shows it.
   (``runs/mutants.rst``). A low-only read limit of 17 in place of 16 is seen only by the
   RTL's assertion, since no header that a walk takes holds byte 16 of a beat with 17 stored
   bytes (*Tonasket-HSB design review*, G1).
-* The slice's input hold buffers are 232 in release 1.3, over the goal of 80 that release
-  1.2 set, because its port registers sit behind a deeper tree (``runs/power_rtl.rst``).
+* The slice's scan inputs keep an ordinary port buffer, so their hold still rests on the
+  tree's spread. Release 1.4 has 63 input hold buffers (28 data, 35 scan) against the goal
+  of 80, and a placement at another density gave 37 (``runs/slice_boundary.rst``).
 * Sign-off's DRC covers the windows that it draws, not the whole die. The SRAMs are black
   boxes in DRC and LVS, and their timing views are typical only (``runs/signoff_second.rst``).
 * The scan flush is zero-delay and runs in shift mode only, so capture is not simulated.
