@@ -324,10 +324,19 @@ bump plan (``hsb_top.bump_plan.csv``)          identical
 At the constraints' own drive and load every port meets its budget in sign-off (400 ps
 ingress, 450 ps metadata, 4 ns APB), and the top's hold at FF is +10.3 ps.
 
+Release 1.4 has release 1.3's function, ports, outline, pins and bump plan, on new layouts
+of both levels. Each slice data input now enters through a delay cell, and the slice's
+repairs count its port budgets from the register that sign-off takes
+(``runs/slice_boundary.rst``). Its input hold buffers fall from 232 to 63, its setup at SS
+rises from +21.0 to +30.9 ps, and the top's setup from +53.4 to +86.8 ps, with hold at FF
+of +10.8 ps in the slice and +12.5 ps at the top. The slices' function and timing at their
+pins are unchanged for the integrator. The timing views change on the scan ports that pass
+straight to the slices, as described below.
+
 Hand-off views
 --------------
 
-``make handoff`` puts every view of release 1.3 into ``build/release-1.3/handoff/`` with a
+``make handoff`` puts every view of the release into ``build/release-1.4/handoff/`` with a
 manifest that names the commit and each file's SHA-256. A checkout of an earlier release's
 commit builds that release's views in the same way. The views are made from the routed and repaired databases
 after the sign-off runs, since the IR reports come from them.
