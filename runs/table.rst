@@ -211,6 +211,7 @@ top    336a177, clock tree                +80.6     0         +11.0      n/a    
 top    336a177, global route              +63.4     0         -15.8      n/a       n/a    n/a
 top    336a177, repaired                  +63.4     0         +11.0      1 / 1     n/a    n/a
 top    336a177, routed and repaired       +77.2     0         +14.6      n/a       0      23,860
+top    1acb444, routed and repaired       +77.2     0         +16.3      n/a       0      23,950
 =====  =================================  ========  ========  =========  ========  =====  ========
 
 Sign-off's ``slack`` runs on these layouts read the slice at +47.6 ps of setup and +10.7 ps
@@ -219,7 +220,10 @@ of hold (cad561c, ``hw_en`` into the write gate's enable and a scan input) and a
 +45.4 ps of setup at SS and +12.6 ps of hold at FF between registers, with every slice data
 input changing 38.2 ps or more after its budget's edge at FF (budget 30 ps). Sign-off's
 ``slack`` run of the top (336a177) reads +86.8 ps of setup and +9.9 ps of hold at FF, on an
-ingress input, 0.1 ps short of the specification's +10 ps.
+ingress input, 0.1 ps short of the specification's +10 ps. The top's ECO then aimed hold at
++16.5 ps (commit 1acb444), which added 149 hold buffers in that stage, and sign-off's
+``slack`` run reads +86.8 ps and +12.5 ps. The closing run of release 1.4 rebuilt these
+layouts with the same netlists (``signoff_eighth.rst``).
 
 Sign-off runs
 -------------
@@ -228,5 +232,6 @@ See ``signoff_first.rst`` for the whole runs of both levels on the turned banks 
 ``signoff_second.rst`` for those on the upright banks, ``signoff_third.rst`` for the
 release run of commit 838eb44, ``signoff_fourth.rst`` for the closing run and the release
 runs of commit f1279cc, and ``signoff_fifth.rst`` for the closing run of release 1.1 and its
-release run, with their excerpts, and ``signoff_sixth.rst`` for the closing run of release
-1.2 and its release runs.
+release run, with their excerpts, ``signoff_sixth.rst`` for the closing run of release
+1.2 and its release runs, and ``signoff_seventh.rst`` and ``signoff_eighth.rst`` for the
+closing runs of releases 1.3 and 1.4.
