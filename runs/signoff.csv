@@ -21,7 +21,7 @@ hsb_top,exceptions,10
 hsb_top,hold_slack_ns,0.01247
 hsb_top,max_delays_ns,1
 hsb_top,period_ns,1
-hsb_top,power_mw,70.9015
+hsb_top,power_mw,70.816
 hsb_top,setup_slack_ns,0.086754
 hsb_top,synth_cells,18112
 hsb_top,timed_endpoints,34582
