@@ -99,4 +99,5 @@ same unconstrained inputs showed no output difference in 20,000 cycles. Whether 
 bench's own run, and missed in release 1.3's closing run.
 
 A CI run on a clean clone of commit 1acb444 with an empty home folder passed ("15 passed,
-0 failed") in 1,042 s, beside a partial sign-off run of the slice.
+0 failed") in 1,042 s, beside a partial sign-off run of the slice. After the closing run, CI
+on a clean clone of commit 3da49cb, alone on the machine, passed in 909 s.
