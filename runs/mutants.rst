@@ -281,3 +281,36 @@ slice ctl  17 of 20                     17 of 20
 top all    27 of 30                     27 of 30
 top ctl    17 of 20                     17 of 20
 =========  ===========================  ===========================
+
+After the closing run of release 1.4
+------------------------------------
+
+Two survivors were read again against what a run could still vary: the start state, and the
+top's grants.
+
+* Survivor 9 (the lane gate's reset term) was read from any start, not only from reachable
+  states. Without the term the lane's clock still runs during reset whenever the lane's
+  fetch is busy, a slot return is pending, the walk is busy or a descriptor waits. It stops
+  only with the fetch idle and no return pending, the walk free and no step valid, which
+  are those registers' reset values. The lane's other registers are loaded before they are
+  read: the fetch's read counters (which also have a reset) and descriptor fields at the
+  assignment, its window beats cleared in the accept cycle, the walk's registers and
+  settings at the walk's start, and the record's groups at the record's start. Before the
+  assignment the counters reach only the read address, which the bank takes only with a
+  request. A lane whose gate stays closed through reset thus behaves as from its reset
+  state, so no start, random or not, lets a port show the change. Runs with other random
+  starts were therefore not added.
+* Survivor 28 (``send`` without its order count) acts only on a grant with no record
+  waiting. *Tonasket-HSB interface*, section Record grant, has the top grant a slice only
+  while its count of the slice's requests is nonzero. The top's core reset and each slice's
+  reset are registered from the same synchronizer output in the same cycle, so no grant
+  crosses a reset that only one side sees. A test with such a grant would test a case that
+  the interface rules out.
+
+A run of the slice's mutants with ``patience = 4`` in a scratch copy of its configuration
+drew the same 30 and caught the same 25. Its equivalence proofs still ran under a CPU
+limit of 20 s and the spreading analyses under 15 s. The proofs of 4, 20 and 29 stop at
+their limit of 8 time frames within 0.11 s, not at their time, so a longer time-out would
+not decide them.
+
+The release runs on the closing run's tree (``signoff_eighth.rst``) drew the same mutants.
