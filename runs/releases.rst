@@ -159,3 +159,53 @@ floorplan IR estimates                         identical
                                                the mean clock arrival is another flop
 routed IR report                               the same drop (0.615% VDD, 0.681% VSS)
 =============================================  =============================================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit a30bf8b. It carries release 1.1's ``VXLAN_PORT2`` in its RTL and
+rebuilt both levels against power and area goals of its own, with a new clock tree stage,
+placement and slice boundary budget (``power.rst``, ``slice_input_hold.rst``). Its closing
+run (``make signoff`` on a clean clone) gave ``SIGNOFF OPEN`` at both levels, on the power
+goals alone (12.75 mW a slice against 12.5, 72.7 mW the block against 71.5). Its release
+runs on the same tree gave ``SIGNOFF FAIL`` at both levels, on those goals and at the top
+on ``levels`` (``signoff_sixth.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 258b727, with release 1.2's function. It met both power goals
+(12.39 mW a slice, 70.90 mW the block). Its closing run gave ``SIGNOFF OPEN`` at the slice,
+whose mutant draw caught 24 of 30 against 26, and ``SIGNOFF FAIL`` at the top, whose
+``record`` compared its figures with release 1.2's. Two own checks failed: 232 hold buffers
+behind the slice's inputs against 80, and the abstract check's 5.06 ps against 5 ps. No
+release run was made (``signoff_seventh.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 0e97107, with release 1.3's RTL, workload, outline, pins, bump plan
+and LEF. The bench gained tests for the review's finding G1, for lanes that fetch with the
+scheduler's queue empty and for the record beats in every cycle of each reset
+(``mutants.rst``). The slice's inputs have a hold margin either way of where the tree puts
+their registers, with 63 hold buffers behind them (``slice_boundary.rst``), and the
+hand-off timing views are characterized from both levels' final netlists, 0.00 ps from flat
+timing (``abstract_check.rst``).
+
+Its closing run (``make signoff`` on a clean clone, alone on the machine) and its release
+runs on the same tree (``make signoff SIGNOFF_FLAGS="--release -j 6"``) gave
+(``signoff_eighth.rst``):
+
+=============  =====================================  =====================================
+Level          Closing run                            Release run
+=============  =====================================  =====================================
+hsb_slice      ``SIGNOFF OPEN``, 28 passed, open:     ``SIGNOFF FAIL``, 28 passed, failed:
+               mutants                                mutants
+hsb_top        ``SIGNOFF OPEN``, 29 passed, open:     ``SIGNOFF FAIL``, 29 passed, failed:
+               levels                                 levels (the slice failed)
+=============  =====================================  =====================================
+
+Every own check passed in both runs, and the figures of both runs are equal. The only item
+that fails the release bars is the slice's mutant draw, 25 of 30 against 26: its five
+survivors change no slice output that the top can cause (``mutants.rst``), and it stays in
+``signoff/pending``. Release 1.4 is not signed off.

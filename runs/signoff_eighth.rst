@@ -7,8 +7,8 @@ The closing run
 ``make signoff`` ran on a clean clone of commit 0e97107 with an empty build folder and an
 empty home folder, on 15 cores, after ``scripts/install.sh`` as CI runs it. Nothing else ran
 on the machine, which the preflight now checks, with 6 sign-off jobs and 4 layout threads.
-It ran from 00:22 to 02:25 UTC (123 minutes), and ``make`` exited 0, since both verdicts are open rather than failed. The clone stood beside
-the lock, so ``lock`` was judged at both levels. Before the clone was taken,
+It ran from 00:22 to 02:25 UTC (123 minutes), and ``make`` exited 0, since both verdicts
+are open rather than failed. The clone stood beside the lock, so ``lock`` was judged at both levels. Before the clone was taken,
 ``runs/signoff.csv`` held the figures of these layouts from sign-off runs of them with
 ``--record`` (commit 5286473), and the rebuilt netlists equal the recorded layouts' byte
 for byte.
@@ -84,20 +84,66 @@ ir-compare          PASS        estimate over routed drop 1.82 (slice) and 2.50 
 handoff             PASS        18 files, manifest names commit 0e97107
 ==================  ==========  ==========================================================
 
-What was not run
+The release runs
 ----------------
 
-The release runs (``signoff run signoff/NAME.toml --release``) were not made. The slice's
-row in ``signoff/pending`` stays open, and a release run fails on any open row, so both
-would read ``SIGNOFF FAIL``. No run of either level is signed off.
+``make signoff SIGNOFF_FLAGS="--release -j 6"`` ran on the closing run's clone and build
+from 03:12 to 04:47 UTC on 25 December (95 minutes), alone on the machine, which the
+preflight checked. It rebuilt nothing, ran ``signoff run signoff/NAME.toml --release -j 6``
+at the slice (28 minutes) and then at the top (66 minutes), and ran every own check again.
+``make`` exited 2, since both verdicts failed:
 
-The slice's five survivors are the reason (``mutants.rst``). Each was applied to a scratch
-copy of the RTL and passed every run of the new bench. The difference that sign-off's proof
-finds for survivor 9 lies at a point inside the slice, since two slices, one mutated, on the
-same unconstrained inputs showed no output difference in 20,000 cycles. Whether survivor
-18 is proved equivalent depends on the proof's time limit, which it met here and in the
-bench's own run, and missed in release 1.3's closing run.
+=============  ======================================================================
+Configuration  Result
+=============  ======================================================================
+hsb_slice      ``SIGNOFF FAIL``, 28 passed, failed: mutants
+hsb_top        ``SIGNOFF FAIL``, 29 passed, failed: levels (the slice failed)
+=============  ======================================================================
+
+The release bars let no item stay open, so the slice's pending mutant draw fails them. It
+drew the same 30 mutants and left the same five survivors as the closing run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 1514 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF FAIL hsb_slice (not signed off): 28 passed; failed: mutants; not applicable:
+      frozen, antenna, rebuilt, levels, faults
+
+The top's ``levels`` read the slice's failed release report. Every other check of the top
+passed, its mutants at 27 of 30 and 17 of 20 with release 1.3's six survivors::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 3037 s
+    PASS  drc          3 of 3 items passed, 3941 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail hsb_slice: build/signoff/hsb_slice/report.json says FAIL
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL hsb_top (not signed off): 29 passed; failed: levels; not applicable:
+      frozen, antenna, rebuilt, faults
+
+Both levels' figures equal the closing run's (slice setup +30.9 ps, hold +10.8 ps,
+12.395 mW, IR drop 0.163%; top +86.8 ps, +12.5 ps, 70.816 mW, 0.662%). Every own check
+passed again with the figures of the table above. Release 1.4 is not signed off.
+
+Survivors, CI and what was not run
+----------------------------------
+
+The slice's five survivors are the reason that neither run signs off (``mutants.rst``).
+Each was applied to a scratch copy of the RTL and passed every run of the new bench. The
+difference that sign-off's proof finds for survivor 9 lies at a point inside the slice,
+since two slices, one mutated, on the same unconstrained inputs showed no output
+difference in 20,000 cycles, and a lane whose gate stays closed through reset behaves as
+from its reset state. Whether survivor 18 is proved equivalent depends on the proof's time
+limit, which it met in the closing run, the release run and the bench's own run, and
+missed in release 1.3's closing run.
 
 A CI run on a clean clone of commit 1acb444 with an empty home folder passed ("15 passed,
 0 failed") in 1,042 s, beside a partial sign-off run of the slice. After the closing run, CI
 on a clean clone of commit 3da49cb, alone on the machine, passed in 909 s.
+
+Not run: a bench run from other random starts for survivor 9, and any test with a grant
+that no record waits for (survivor 28), which *Tonasket-HSB interface* rules out. No run
+of either level in this release is signed off.

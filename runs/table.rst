@@ -234,4 +234,4 @@ release run of commit 838eb44, ``signoff_fourth.rst`` for the closing run and th
 runs of commit f1279cc, and ``signoff_fifth.rst`` for the closing run of release 1.1 and its
 release run, with their excerpts, ``signoff_sixth.rst`` for the closing run of release
 1.2 and its release runs, and ``signoff_seventh.rst`` and ``signoff_eighth.rst`` for the
-closing runs of releases 1.3 and 1.4.
+closing runs of releases 1.3 and 1.4, the latter with its release runs.
