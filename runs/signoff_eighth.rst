@@ -142,7 +142,8 @@ missed in release 1.3's closing run.
 
 A CI run on a clean clone of commit 1acb444 with an empty home folder passed ("15 passed,
 0 failed") in 1,042 s, beside a partial sign-off run of the slice. After the closing run, CI
-on a clean clone of commit 3da49cb, alone on the machine, passed in 909 s.
+on a clean clone of commit 3da49cb, alone on the machine, passed in 909 s, and after the
+release runs, on a clean clone of commit 0776367, in 898 s.
 
 Not run: a bench run from other random starts for survivor 9, and any test with a grant
 that no record waits for (survivor 28), which *Tonasket-HSB interface* rules out. No run
