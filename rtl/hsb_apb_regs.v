@@ -15,7 +15,7 @@ module hsb_apb_regs (
 
   input              core_reset_n,     // clk domain
   input              core_ack,         // clk domain
-  input      [31:0]  core_rdata,       // clk domain, held while core_ack is high
+  input      [31:0]  core_rdata,       // clk domain, held while core_ack can be seen
   input              core_error,
   output reg         request,
   output reg [11:0]  request_addr,

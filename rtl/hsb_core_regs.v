@@ -10,7 +10,7 @@ module hsb_core_regs (
   input      [31:0]  apb_wdata,
   input              apb_reset_n,      // pclk domain reset, synchronized here
   output reg         core_ack,
-  output reg [31:0]  core_rdata,       // held while core_ack is high
+  output reg [31:0]  core_rdata,       // written as core_ack rises, then held; not reset
   output reg         core_error,
 
   output             cfg_rx_enable,
@@ -385,21 +385,18 @@ module hsb_core_regs (
     end
   end
 
+  // The answer is written in the cycle that raises the acknowledge and is not reset, so it
+  // holds for as long as the APB side can still see that acknowledge, across a core reset.
   hsb_clock_gate u_answer_gate (
     .clk     (clk),
-    .en      (busy | ~rst_n),
+    .en      (busy),
     .scan_en (scan_en),
     .gclk    (answer_clk)
   );
 
   always @(posedge answer_clk) begin
-    if (!rst_n) begin
-      core_rdata <= 32'd0;
-      core_error <= 1'b0;
-    end else begin
-      core_rdata <= read_value;
-      core_error <= ~hit;
-    end
+    core_rdata <= read_value;
+    core_error <= ~hit;
   end
 
 endmodule

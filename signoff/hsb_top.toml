@@ -54,12 +54,12 @@ reason = "each domain's synchronized reset clears the other side of the APB hand
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.request_addr"]
-reason = "the access is held while the request is up and taken once the synchronized request is seen"
+reason = "the access is written only when the request has been down for a pclk cycle and its acknowledge is seen down, and is not reset, so it holds while the synchronized request can be seen, across either reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.core_error", "u_core_regs.core_rdata"]
-reason = "the answer is held while the acknowledge is up and taken once the synchronized acknowledge is seen"
+reason = "the answer is written as the acknowledge rises and is not reset, so it holds while the synchronized acknowledge can be seen, across either reset"
 
 [[macro]]
 name = "fakeram7_128x64"

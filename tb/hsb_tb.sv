@@ -43,6 +43,13 @@ module hsb_tb;
   localparam int BACKLOG_ITEMS      = 32;   // list packets held behind them with their long walks, within the slots
   localparam int BACKLOG_WRITERS    = 60;
   localparam int WALK_BURST         = 48;   // four for each lane
+  localparam int SWEEP_PHASES       = 5;    // pclk phases, spread over one clk period
+  localparam int CORE_SWEEP_OFFSETS = 60;   // clk periods from the first access edge
+  localparam int APB_SWEEP_OFFSETS  = 70;   // clk periods from the setup edge
+  localparam int REFUSED_READS      = 8;    // tries while the APB side still sees the core reset
+
+  localparam logic [31:0] SWEEP_VALUE   = 32'h0000_BEEF;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h018;
 
   // clk cycles from md_ready high to rst_n low
   localparam int WALK_RESET_DELAYS[6] = '{20, 26, 32, 38, 44, 50};
@@ -62,6 +69,8 @@ module hsb_tb;
   real          period_ns = 1.0;
   real          pclk_period_ns = 10.0;
   real          pclk_phase_ns = 3.37;
+  real          pclk_stretch_ns = 0.0;   // added once to the next half period of pclk
+  realtime      clk_rise_time = 0.0;
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
   logic         rst_n = 1'b0;
@@ -220,15 +229,21 @@ module hsb_tb;
     end
     fork
       forever #(period_ns / 2.0) clk = ~clk;
-      begin
+      begin : pclk_source
+        real half_ns;
         #(pclk_phase_ns);
-        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+        forever begin
+          half_ns = pclk_period_ns / 2.0 + pclk_stretch_ns;
+          pclk_stretch_ns = 0.0;
+          #(half_ns) pclk = ~pclk;
+        end
       end
     join_none
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_time = $realtime;
   end
 
   // RECORD MONITOR
@@ -485,6 +500,7 @@ module hsb_tb;
   bit           apb_answer_slverr = 1'b0;
   int           apb_answer_waits = 0;
   bit           apb_answer_aborted = 1'b0;
+  bit           apb_answer_ready = 1'b0;     // the access ended with apb_pready high
 
   task automatic apb_request(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit strict,
                              input bit compare = 1'b0, input logic [31:0] expected = '0, input string name = "");
@@ -528,6 +544,7 @@ module hsb_tb;
     forever begin
       wait (apb_request_pending);
       apb_answer_aborted = 1'b0;
+      apb_answer_ready = 1'b0;
       apb_answer_slverr = 1'b0;
       apb_answer_data = '0;
       apb_answer_waits = 0;
@@ -554,6 +571,7 @@ module hsb_tb;
           break;
         end
       end
+      apb_answer_ready = (apb_pready === 1'b1);
       apb_answer_data = apb_prdata;
       apb_answer_slverr = apb_pslverr;
       if (!apb_answer_aborted && ($isunknown(apb_prdata) || $isunknown(apb_pslverr))) begin
@@ -1868,6 +1886,249 @@ module hsb_tb;
     end
   endtask
 
+  // RESETS ACROSS ONE ACCESS
+  // Moves the pclk rising edges to the given fraction of a clk period after the clk rising edges. Only one
+  // half period of pclk is stretched, and no access may be in progress.
+  task automatic shift_pclk_phase(input real fraction);
+    real lag;
+    @(posedge pclk);
+    lag = fraction * period_ns - ($realtime - clk_rise_time);
+    while (lag < 0.0) begin
+      lag += period_ns;
+    end
+    pclk_stretch_ns = lag;
+    repeat (2) @(posedge pclk);
+  endtask
+
+  function automatic real pclk_phase_fraction();
+    real lag;
+    lag = ($realtime - clk_rise_time) / period_ns;
+    return lag - $floor(lag);
+  endfunction
+
+  task automatic wait_setup_edge();
+    do begin
+      @(posedge pclk);
+    end while (!apb_psel);
+  endtask
+
+  task automatic wait_access_edge();
+    do begin
+      @(posedge pclk);
+    end while (!(apb_psel && apb_penable));
+  endtask
+
+  // Reads VXLAN_PORT2 until the APB side has seen the core reset end, and expects its reset value.
+  task automatic expect_port2_after_core_reset(input string name);
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    int          waits;
+    for (int attempt = 0; attempt < REFUSED_READS; attempt++) begin
+      apb_transfer(1'b0, ADDR_VXLAN_PORT2, 32'd0, data, slverr, waits, aborted);
+      if (!slverr) begin
+        break;
+      end
+      if (data != 32'd0) begin
+        fail($sformatf("%s: read refused with prdata %08h", name, data));
+      end
+    end
+    if (slverr) begin
+      fail($sformatf("%s: VXLAN_PORT2 still refused after %0d reads", name, REFUSED_READS));
+    end else if (data != RESET_CONFIG.vxlan_port2) begin
+      fail($sformatf("%s: VXLAN_PORT2 reads %08h, expected its reset value %08h", name, data,
+                     RESET_CONFIG.vxlan_port2));
+    end
+  endtask
+
+  // Read with a minimum-length core reset falling offset clk periods after its first access edge, and
+  // VXLAN_PORT2 written just before. Outcome: 0 wrong, 1 answered, 2 refused.
+  task automatic read_across_core_reset(input logic [11:0] address, input int offset, input real phase,
+                                       output int outcome);
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    int          waits;
+    realtime     read_end;
+    realtime     release_time;
+    string       name;
+    name = $sformatf("core reset %0d clk cycles into a read of %03h, pclk phase %0.1f", offset, address, phase);
+    apb_write(ADDR_VXLAN_PORT2, SWEEP_VALUE);
+    fork
+      begin
+        apb_transfer(1'b0, address, 32'd0, data, slverr, waits, aborted);
+        read_end = $realtime;
+      end
+      begin
+        wait_access_edge();
+        #(real'(offset) * period_ns);
+        core_reset_begin();
+        wait_core_reset_length();
+        #(random_fraction() * period_ns * 0.9);
+        core_reset_end();
+        release_time = $realtime;
+      end
+    join
+
+    // Ended, and before the release
+    if (read_end > release_time) begin
+      fail($sformatf("%s: access still waiting when rst_n rose", name));
+    end
+    if (address == ADDR_VXLAN_PORT2 && !slverr && data == SWEEP_VALUE) begin
+      outcome = 1;
+    end else if (slverr && (data == 32'd0 || address != ADDR_VXLAN_PORT2)) begin
+      outcome = 2;
+    end else begin
+      outcome = 0;
+      $display("[%0t] %s: pslverr %0d prdata %08h after %0d waits", $time, name, slverr, data, waits);
+    end
+
+    expect_port2_after_core_reset(name);
+  endtask
+
+  // VXLAN_PORT2 at every offset in every pclk phase. The unmapped address takes every fifth offset in each
+  // phase, which covers each offset once and keeps the run short.
+  task automatic test_reset_core_sweep();
+    logic [11:0] addresses[2];
+    int          outcome;
+    int          answered;
+    int          refused;
+    int          unmapped_errors;
+    int          wrong;
+    int          tries;
+    real         start_phase;
+    real         fraction;
+    @(posedge pclk);
+    start_phase = pclk_phase_fraction();
+    addresses = '{ADDR_VXLAN_PORT2, ADDR_UNMAPPED};
+    answered = 0;
+    refused = 0;
+    unmapped_errors = 0;
+    wrong = 0;
+    tries = 0;
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      fraction = (real'(phase) + 0.5) / real'(SWEEP_PHASES);
+      shift_pclk_phase(fraction);
+      for (int offset = 0; offset < CORE_SWEEP_OFFSETS; offset++) begin
+        foreach (addresses[i]) begin
+          if (addresses[i] == ADDR_UNMAPPED && offset % SWEEP_PHASES != phase) begin
+            continue;
+          end
+          read_across_core_reset(addresses[i], offset, fraction, outcome);
+          tries++;
+          if (outcome == 0) begin
+            wrong++;
+          end else if (addresses[i] == ADDR_UNMAPPED) begin
+            unmapped_errors++;
+          end else if (outcome == 1) begin
+            answered++;
+          end else begin
+            refused++;
+          end
+        end
+      end
+    end
+    shift_pclk_phase(start_phase);
+    resume_traffic();
+    $display("[%0t] core reset across a read: offsets 0 to %0d clk cycles at %0d pclk phases, %0d reads; VXLAN_PORT2 answered with its value %0d, refused %0d; %03h ended with pslverr %0d; wrong %0d",
+             $time, CORE_SWEEP_OFFSETS - 1, SWEEP_PHASES, tries, answered, refused, ADDR_UNMAPPED, unmapped_errors,
+             wrong);
+    if (wrong != 0) begin
+      fail($sformatf("%0d of %0d reads across a core reset ended without pslverr and without the register's value",
+                     wrong, tries));
+    end
+  endtask
+
+  // Write or read of VXLAN_PORT2 with a minimum-length APB reset falling offset and a half clk periods
+  // after its setup edge, then a read in the first pclk cycle after the release. The half period keeps
+  // presetn off the pclk edges. Value is the register's content before and after.
+  task automatic access_across_apb_reset(input bit write, input int offset, input real phase,
+                                         inout logic [31:0] value, output bit completed);
+    logic [31:0] next_value;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit          slverr;
+    bit          aborted;
+    bit          after_slverr;
+    bit          after_aborted;
+    int          waits;
+    string       name;
+    name = $sformatf("presetn %0d.5 clk cycles into a %s of VXLAN_PORT2, pclk phase %0.1f", offset,
+                     write ? "write" : "read", phase);
+    next_value = {16'd0, ~value[15:0]};
+    fork
+      apb_transfer(write, ADDR_VXLAN_PORT2, next_value, data, slverr, waits, aborted);
+      begin
+        wait_setup_edge();
+        #((real'(offset) + 0.5) * period_ns);
+        apb_reset_begin();
+        wait_apb_reset_length();
+        #(random_fraction() * pclk_period_ns * 0.9);
+        apb_reset_end();
+      end
+    join
+    completed = apb_answer_ready;
+    if (completed && !write && !(slverr ? data == 32'd0 : data == value)) begin
+      fail($sformatf("%s: pslverr %0d prdata %08h, expected %08h or pslverr with zero", name, slverr, data, value));
+    end
+
+    // First access after the release
+    apb_transfer(1'b0, ADDR_VXLAN_PORT2, 32'd0, after, after_slverr, waits, after_aborted);
+    if (after_slverr || after_aborted) begin
+      fail($sformatf("%s: next read pslverr %0d aborted %0d", name, after_slverr, after_aborted));
+    end else if (!write && after != value) begin
+      fail($sformatf("%s: VXLAN_PORT2 %08h after the read, expected %08h", name, after, value));
+    end else if (write && after != value && after != next_value) begin
+      fail($sformatf("%s: VXLAN_PORT2 %08h, expected %08h or %08h", name, after, value, next_value));
+    end else if (write && completed && after != (slverr ? value : next_value)) begin
+      fail($sformatf("%s: ended with pslverr %0d but VXLAN_PORT2 is %08h", name, slverr, after));
+    end
+    value = after;
+    settings.vxlan_port2 = after;
+  endtask
+
+  // A write and a read at every offset, the offsets shared out among the pclk phases as above
+  task automatic test_reset_apb_sweep();
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit          completed;
+    int          writes_completed;
+    int          writes_abandoned;
+    int          writes_applied;
+    int          reads_completed;
+    int          reads_abandoned;
+    real         start_phase;
+    real         fraction;
+    @(posedge pclk);
+    start_phase = pclk_phase_fraction();
+    set_register(ADDR_VXLAN_PORT2, SWEEP_VALUE);
+    value = SWEEP_VALUE;
+    writes_completed = 0;
+    writes_abandoned = 0;
+    writes_applied = 0;
+    reads_completed = 0;
+    reads_abandoned = 0;
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      fraction = (real'(phase) + 0.5) / real'(SWEEP_PHASES);
+      shift_pclk_phase(fraction);
+      for (int offset = phase; offset < APB_SWEEP_OFFSETS; offset += SWEEP_PHASES) begin
+        previous = value;
+        access_across_apb_reset(1'b1, offset, fraction, value, completed);
+        writes_completed += int'(completed);
+        writes_abandoned += int'(!completed);
+        writes_applied += int'(value != previous);
+        access_across_apb_reset(1'b0, offset, fraction, value, completed);
+        reads_completed += int'(completed);
+        reads_abandoned += int'(!completed);
+      end
+    end
+    shift_pclk_phase(start_phase);
+    $display("[%0t] presetn across an access: offsets 0.5 to %0d.5 clk cycles at %0d pclk phases; writes completed %0d, abandoned %0d, applied %0d; reads completed %0d, abandoned %0d",
+             $time, APB_SWEEP_OFFSETS - 1, SWEEP_PHASES, writes_completed, writes_abandoned, writes_applied,
+             reads_completed, reads_abandoned);
+    set_register(ADDR_VXLAN_PORT2, RESET_CONFIG.vxlan_port2);
+  endtask
+
   // REGISTER MAP
   task automatic test_regs();
     logic [31:0] data;
@@ -2418,6 +2679,7 @@ module hsb_tb;
     if (test_name == "reset_core") begin
       test_reset_core();
       test_vxlan_port2_reset();
+      test_reset_core_sweep();
       finish_bench();
     end
   end
@@ -2426,6 +2688,7 @@ module hsb_tb;
     wait (test_started);
     if (test_name == "reset_apb") begin
       test_reset_apb();
+      test_reset_apb_sweep();
       finish_bench();
     end
   end
@@ -2463,11 +2726,27 @@ module hsb_tb;
     end
   end
 
+  initial begin : run_reset_core_sweep
+    wait (test_started);
+    if (test_name == "reset_core_sweep") begin
+      test_reset_core_sweep();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_reset_apb_sweep
+    wait (test_started);
+    if (test_name == "reset_apb_sweep") begin
+      test_reset_apb_sweep();
+      finish_bench();
+    end
+  end
+
   initial begin : run_unknown
     wait (test_started);
     if (!(test_name inside {"smoke", "throughput", "workload", "tcp", "malformed", "shortframe", "credits", "drops",
                             "reset_core", "reset_apb", "reset_both", "regs", "vxlan_port2",
-                            "vxlan_port2_reset"})) begin
+                            "vxlan_port2_reset", "reset_core_sweep", "reset_apb_sweep"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
