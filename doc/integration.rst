@@ -35,7 +35,8 @@ AXI4-Stream on ``clk``. Each transfer is one whole record, so there is no last o
 signal. Records leave in the order in which their packets arrived.
 
 The match-action stage may hold ``md_ready`` low for any time. The block then buffers up to
-64 records and keeps the packets in its slots, and once those are full it drops new
+66 records (64 in the completion buffer, 2 in the output buffer) and keeps the packets in
+its slots, and once those are full it drops new
 packets and counts them in ``RX_DROP_NOSLOT``. To keep up with the goal of 333 Mpps it must
 take a record every 3 cycles on average. Dropped packets get no record, so software learns
 of them only from the counters.
@@ -51,9 +52,10 @@ register. The interconnect must accept the following:
   is given in *Tonasket-HSB interface* (APB access).
 * An access to an address that is not mapped ends with ``apb_pslverr`` high and no
   effect.
-* While the core domain is in reset, and for a few ``pclk`` cycles after ``rst_n`` rises
-  until the APB side sees the reset end, every access ends in the next ``pclk`` cycle with
-  ``apb_pslverr`` high and no effect. A core reset therefore never stalls the bus.
+* While the APB side sees the core domain in reset, from a few ``pclk`` cycles after
+  ``rst_n`` falls until a few after it rises, every access ends within two ``pclk`` cycles
+  with ``apb_pslverr`` high and no effect. A core reset therefore never stalls the bus.
+  *Tonasket-HSB interface* (APB access) gives the cycles.
 * While ``presetn`` is low, no access is taken and ``apb_pready`` stays low.
 
 A write to ``CTRL``, the tunnel ports (with ``VXLAN_PORT2`` from release 1.1) or ``ENGINE`` applies to packets that start at least
@@ -70,6 +72,8 @@ Clock      Frequency   Notes
 ``pclk``   100 MHz     APB clock, on the east edge, asynchronous to ``clk``. It also
                        shifts the APB domain's chains.
 =========  ==========  ==================================================================
+
+The constraints define both clocks, and the shift clock on ``clk``, with a 50% duty cycle.
 
 The block is timed with 30 ps of setup and 8 ps of hold uncertainty, and every port is
 driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. It assumes these budgets outside

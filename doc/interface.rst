@@ -60,8 +60,9 @@ specified.
 
 A packet is dropped, with no record, when it starts while ``CTRL.RX_ENABLE`` is 0
 (counted in ``RX_DROP_DISABLED``) or while no slice has a free slot (counted in
-``RX_DROP_NOSLOT``). The decision is made at the first beat and holds for the whole
-packet. Every other packet yields exactly one record.
+``RX_DROP_NOSLOT``). When both hold, it is counted in ``RX_DROP_DISABLED`` only. The
+decision is made at the first beat and holds for the whole packet. Every other packet
+yields exactly one record.
 
 Metadata stream
 ~~~~~~~~~~~~~~~
@@ -69,9 +70,9 @@ Metadata stream
 ``md_data`` and ``md_valid`` follow the AXI4-Stream rule: once ``md_valid`` is high it
 stays high, and ``md_data`` stays unchanged, until a cycle with ``md_ready`` high.
 Records leave in the order in which their packets' first beats arrived. ``md_ready`` may
-stay low for any time. The retire stage then stops, records collect in the completion
-buffer (64 entries), dispatch stops, the slices stop freeing slots, and later packets are
-dropped for lack of a slot.
+stay low for any time. The retire stage then stops and up to 66 records wait in the block
+(64 in the completion buffer, 2 in the output buffer). Dispatch stops, the slices stop
+freeing slots, and later packets are dropped for lack of a slot.
 
 Record layout
 -------------
@@ -182,7 +183,8 @@ a nonzero fragment offset gives ``FRAGMENT``), or the 40 bytes of IPv6, and then
 the Next Header is 43, whatever the ``CTRL`` enables. The outer IP version nibble is not
 checked. ``OUTER_V6`` is set for an outer EtherType of 0x86DD once the stored bytes hold
 Ethernet and its tags, even when the IPv6 header is cut short (``TRUNCATED``). When
-either VXLAN port equals ``GENEVE_PORT``, VXLAN is taken. In the descriptor, ``TOFF`` is
+either VXLAN port equals ``GENEVE_PORT`` and both tunnels are enabled, VXLAN is taken. A
+tunnel that is disabled in ``CTRL`` matches no port. In the descriptor, ``TOFF`` is
 0 when ``START`` is 0, ``L3_OFF`` is 14 + 4 x tags for an IP packet and 0 otherwise, and
 ``L4_OFF`` is set only for TCP or UDP after a whole IP header that is not a fragment. A
 one-beat packet with ``tkeep`` all zero has ``STORED`` 0 and status ``TRUNCATED``.
@@ -241,6 +243,8 @@ Walk details
 * Inner VLAN tags match TPID 0x8100 or ``TPID2``. With ``INNER_VLAN`` clear, a VLAN
   EtherType ends the walk with ``OK``. When a third tag ends the walk, ``ETYPE`` is the
   second tag's EtherType.
+* ``TPID2`` is compared before the IP EtherTypes, in the outer pass and in the walk. A
+  ``TPID2`` of 0x0800 or 0x86DD therefore marks a VLAN tag, not an IP header.
 * The engine settings are taken once per packet, when its walk starts.
 * ``START`` values 6 and 7 act as 0. A ``STORED`` of 0 reads nothing.
 * ``stat_event`` bit 6 pulses once in each cycle in which at least one lane read waited.
@@ -293,14 +297,20 @@ Offset   Name                   Access  Reset       Bits
 beat, and ``RX_MAC_ERRORS`` accepted packets only. The ``ST_*`` counters count every
 record, those with an outer-pass status included. Events reach the counters 1 to 3
 cycles after the port activity, and an event in the cycle of a clearing write is lost.
+For the ``ST_*`` counters the event is the slice finishing the record (its ``res_req``
+pulse), before the record leaves on ``md_*``. For ``BANK_WAITS`` it is a lane read that
+waited (``stat_event`` bit 6).
 A write to ``ID`` is ignored without an error, and an unaligned address gives
 ``apb_pslverr``. In release 1.0 offset 0x014 is not decoded, so an access to it
 completes with ``apb_pslverr`` high and no effect. Slot allocation and record grants both
 start at slice 0 after reset.
 
 RC: read-only, cleared by a write. A change to an RW register applies to packets whose
-first beat comes at least 8 cycles after the write completes on the core side. Packets
-already in the block may be parsed with the old or the new value.
+first beat comes at least 8 cycles after the write completes on the core side. That cycle
+comes before ``apb_pready`` ends the write, so a packet whose first beat arrives after the
+``pclk`` cycle in which ``apb_pready`` is high sees the new value. Packets already in the
+block may be parsed with the old or the new value. One packet may also see the old
+``TPID2`` in the outer pass and the new ``ENGINE`` in its slice.
 
 APB access
 ~~~~~~~~~~
@@ -312,9 +322,16 @@ and holds ``apb_pready`` low until the answer returns. With ``clk`` at 1.0 GHz a
 an access has four wait states and ends with ``apb_pready`` high for one cycle.
 ``apb_prdata`` is valid in that cycle for a read.
 
-While the core domain is in reset, or the APB side has not yet seen the core reset end,
-every access, including one already waiting, ends in the next ``pclk`` cycle with
-``apb_pready`` and ``apb_pslverr`` high and no effect. ``apb_prdata`` is then zero.
+The APB side sees a core reset through a synchronizer, a few ``pclk`` cycles after it
+begins and again after it ends. While the APB side sees the core in reset, every access
+ends with ``apb_pready`` and ``apb_pslverr`` high, ``apb_prdata`` zero and no effect. An
+access that begins in that time ends in the second cycle of its access phase. One that is
+already waiting ends in the cycle after the APB side sees the reset.
+
+A read that is waiting when the core enters reset ends in one of two ways. It returns its
+value with ``apb_pslverr`` low when the core answered it before entering reset and the APB
+side saw that answer before it saw the reset. Otherwise it ends with ``apb_pslverr`` high
+and ``apb_prdata`` zero.
 
 Slice ports
 -----------
@@ -364,7 +381,8 @@ Bits       Field            Meaning
 6:2        ``SLOT``         slot in that slice
 15:7       ``STORED``       bytes stored in the slot, 1 to 256
 31:16      ``LENGTH``       packet length in bytes
-39:32      ``TOFF``         offset of the walk's first header
+39:32      ``TOFF``         offset of the walk's first header. With ``START`` 3,
+                            ``TOFF`` is 54, 58 or 62.
 42:40      ``START``        first header: 0 none, 1 VXLAN, 2 Geneve, 3 SRv6 routing
                             header, 4 IPv4, 5 IPv6
 44:43      ``TUNNEL``       record's ``TUNNEL``
@@ -383,6 +401,9 @@ Credits
 The top holds 4 credits per slice after reset, spends one on each ``desc_valid`` pulse
 to that slice and gets one back on each ``desc_credit`` pulse. It never pushes without a
 credit, so the slice's four-entry FIFO cannot overflow.
+
+While its records wait for grants, a slice still takes at least four descriptors into its
+FIFO and one more for each lane. It may take more, and the top does not rely on that.
 
 Record grant
 ~~~~~~~~~~~~
@@ -404,6 +425,25 @@ The top gives a slot to a packet at its first beat and writes its beats at
 ``hw_addr = {slot, beat}``. The slot returns to the free list when the slice pulses
 ``slot_free`` for it, which it does once the lane has read the window. A slot is never
 written between its allocation and its ``slot_free`` pulse other than by its packet.
+
+Input spacing
+~~~~~~~~~~~~~
+
+The top keeps the least spacings below, and the slice is specified only for inputs that
+keep them. Each figure counts the cycles from the first event to the second, both
+numbered as for the ports above.
+
+============================================================  ======
+Spacing                                                       Cycles
+============================================================  ======
+last ``hw_en`` of a slot to the ``desc_valid`` of its packet  5
+``slot_free`` pulse to the next ``hw_en`` of that slot        4
+``res_req`` pulse to the ``res_grant`` of that record         3
+============================================================  ======
+
+After a reset the slice takes ``hw_en``, ``desc_valid`` and ``res_grant`` from the second
+cycle in which ``rst_n`` is high, and ignores them in the first. The top drives none of
+them before the third such cycle. The ``cfg_*`` inputs are registered in every cycle.
 
 Meeting requests
 ----------------
@@ -435,7 +475,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are each sampled by a synchronizer of three flops of their own
 clock, without asynchronous clear, so both the assertion and the release reach the logic
-on a clock edge. Every flop behind them has a synchronous reset.
+on a clock edge. Every flop that is reset has a synchronous reset. The data registers of
+the APB handshake are not reset, because the handshake qualifies them.
 
 Core reset alone (``rst_n``)
     All core state clears: slots are freed, queued descriptors, records and credits are

@@ -106,18 +106,31 @@ Ingress and descriptors
 The ingress register at the west edge is the only stage that sees the MAC's timing. From
 there a beat takes three more registers to reach the header bank: one in the spine for the
 west or the east pair of slices, the top's output register for the chosen slice, and the
-slice's input register. The bank write follows, about four cycles after the beat was
-registered.
+slice's input register. We number cycles from the one in which a beat is in the ingress
+register (cycle 0), and that beat is written into the bank in cycle 3.
 
 The outer parser needs only the first three beats (96 bytes), which hold every outer header
-that it walks. It writes the descriptor exactly ``D`` cycles after the packet's last beat
-was registered, with ``D`` fixed in the RTL and at most 6. The delay covers the last beat's
-byte count (one cycle), the header checks that the last beat can still change, such as IHL,
-fragment offset, UDP port and the stored count (two cycles), the classification (one) and
-the descriptor assembly (one). That is five cycles, within the six allowed. Because ``D``
-is the same for every packet and last beats arrive in order, at most one a cycle,
-descriptors are written in arrival order. A delay that depended on the parse would let a
-short frame overtake a long one.
+that it walks. It writes the descriptor exactly ``D`` cycles after the cycle in which the
+packet's last beat is in the ingress register, and ``D`` is 3. The descriptor counts as
+written in the cycle in which ``desc_write`` is high, because the queue's SRAMs take it at
+the end of that cycle. The checks must wait for the stored count, which the last beat sets.
+Each step below is registered at the end of its cycle.
+
+=====  ====================================================================================
+Cycle  Step
+=====  ====================================================================================
+0      the last beat's valid bytes are counted and kept with its beat index
+1      length and stored count are computed, and the outer fields are picked by the
+       packet's tag count (``packet_end``)
+2      checks against the stored count (IHL, fragment offset, UDP port or routing type),
+       classification and descriptor assembly (``packet_done``)
+3      the descriptor is written into the queue's SRAMs (``desc_write``)
+=====  ====================================================================================
+
+That is within the limit of 6 cycles from the ingress last beat to the descriptor written.
+Because ``D`` is the same for every packet and last beats arrive in order, at most one a
+cycle, descriptors are written in arrival order. A delay that depended on the parse would
+let a short frame overtake a long one.
 
 The descriptor queue has one port, and the descriptor write always wins it. A minimum
 frame of 60 bytes (without FCS) takes two beats, so descriptor writes come at most every
@@ -127,10 +140,27 @@ packets, shorter than any Ethernet frame, could take the port for longer.
 Dispatch and the slice
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor reaches the slice's FIFO through the queue read, its data register, the top's
-output register and the slice's input register, at least ``D + 4`` cycles after the last
-beat. A lane's first bank read of that slot therefore comes at least two cycles after the
-slot's last write, so a lane never reads a slot that is still being written.
+A descriptor reaches the slice's FIFO through the queue's SRAM read, the queue's data
+register, the top's output register and the slice's input register. Numbered as above, its
+earliest cycles are these:
+
+=====  ====================================================================================
+Cycle  Descriptor
+=====  ====================================================================================
+4      read from the queue's SRAMs
+5      read data out of the SRAMs
+6      queue's data register, dispatched to the slice
+7      top's output register (``desc_valid``)
+8      slice's input register
+9      taken from the slice's FIFO by a lane
+10     the lane's first bank read
+=====  ====================================================================================
+
+The queue read waits while a descriptor write holds the port, and dispatch waits for a
+credit, so a descriptor can come later but never earlier. The slot's last bank write is in
+cycle 3, or earlier for a packet longer than 8 beats, whose later beats are not stored. A
+lane's first bank read of that slot therefore comes at least 7 cycles after the slot's last
+write, so a lane never reads a slot that is still being written.
 
 Every data and handshake port of the slice is registered on both sides of the boundary.
 A handshake across it answers four cycles late, so descriptors move on credits and records
@@ -207,38 +237,38 @@ Queues
 ~~~~~~
 
 * Slots: 32 per slice, 128 in all. A slot is held from the packet's first beat until its
-  window is read, about 20 cycles for a 3-beat frame (3 beats, ``D``, 4 to dispatch, 6 to
-  read), so at one packet every 12 cycles a slice holds two or three. The rest absorb bursts
-  and stalls of ``md_ready``.
+  ``slot_free`` pulse reaches the allocator's free list. For a 92-byte frame that takes 17
+  cycles: 2 to the last beat, ``D``, 6 until a lane takes the descriptor, 2 reads and 4 for
+  the pulse. A full window of 5 reads makes it 20. At one packet every 12 cycles a slice
+  therefore holds at most two slots, and the rest absorb bursts and stalls of ``md_ready``.
 * Descriptor queue: 128 entries (two 128x64 SRAMs, low and high halves). Every queued
   descriptor holds a slot, and there are 128 slots, so the queue cannot overflow.
-* Slice FIFO: 4 entries and 4 credits. A credit returns about five cycles after its pop,
+* Slice FIFO: 4 entries and 4 credits. A credit returns three cycles after its pop,
   while a slice takes one descriptor every 12 cycles, so the credits never limit at the
   planned rate.
 * Completion buffer: 64 entries, and dispatch stalls at 64 outstanding records. At one
-  packet every 3 cycles that allows 192 cycles from dispatch to retire, against about 33
-  in the latency budget below, so only a stall of ``md_ready`` reaches it.
+  packet every 3 cycles that allows 192 cycles from dispatch to retire, against 33 in
+  the latency table below, so only a stall of ``md_ready`` reaches it.
 
 Latency
 ~~~~~~~
 
-These are budgets for a 92-byte VXLAN frame in an idle block, counted from the cycle in
-which its last beat is in the ingress register.
+These are the cycles of a 92-byte VXLAN frame in an idle block, counted from the cycle in
+which its last beat is in the ingress register to the first cycle in which ``md_valid`` is
+high with its record.
 
 =================================================================  ==============
 Step                                                               Cycles
 =================================================================  ==============
-descriptor written                                                 ``D``, at most 6
-queue read, data register, both boundary registers                 4
-lane takes the descriptor, window fetch                            7
+descriptor written (``D``)                                         3
+queue read, data register, both boundary registers                 5
+lane takes the descriptor, window fetch                            6
 walk (VXLAN, Ethernet, IPv4, UDP)                                  4
 extraction and record assembly                                     2
-request and grant across the boundary, two beats into the top      6
-completion write, retire read and data register, output buffer     4
-total                                                              at most 33
+request, grant, both beats across the boundary, completion write   9
+retire read, read data, data register, output buffer               4
+total                                                              33
 =================================================================  ==============
-
-Measured figures are in the README.
 
 Sizing rule for LANES
 ---------------------
@@ -494,23 +524,28 @@ Resets
 Two resets exist: ``rst_n`` for the core domain and ``presetn`` for the APB domain. Each is
 sampled by a synchronizer of three flops of its own clock, without asynchronous clear, so
 its assertion and its release both reach the logic on a clock edge and are timed as
-ordinary synchronous paths. No ASAP7 scan flop has a reset pin, so every other flop has a
-synchronous reset. The slices take the core reset from a register in the top and register
-it once more inside, so they enter and leave reset two cycles after the top's own logic.
-Both clocks must run during either reset, because a reset acts only on clock edges and
-crosses to the other domain.
+ordinary synchronous paths. No ASAP7 scan flop has a reset pin, so every flop that is reset
+has a synchronous reset. The slices' reset is registered in the top beside the top's own
+and once more inside the slice, so the slices enter and leave reset one cycle after the
+top's own logic. Both clocks must run during either reset, because a reset acts only on
+clock edges and crosses to the other domain.
 
-The APB to core handshake has a request (APB side to core side) and an answer (back), each
-crossing through a synchronizer of three flops of the receiving clock. Each reset also
-crosses to the other side as a flag, through a synchronizer of the same kind. The minimum
-lengths below make sure that a reset of one domain alone leaves neither side with half an
-access.
+The APB to core handshake has a request (APB side to core side) and an acknowledge (back),
+each crossing through a synchronizer of two flops of the receiving clock (``hsb_sync`` at
+its default depth). Each reset also crosses to the other side as a flag, through a
+synchronizer of the same kind. The request's address and write data, the core side's
+captured copy of them, and the answer's read data and error are data that the request and
+the acknowledge qualify, and none of these registers is reset. The core side writes the
+read data and error in the cycle that raises the acknowledge and holds them until it
+captures the next access, so a read answered just before a core reset keeps its value for
+the APB side (*Tonasket-HSB interface*, APB access). The minimum lengths below make sure
+that a reset of one domain alone leaves neither side with half an access.
 
-Two rules about a three-flop synchronizer are used throughout. A level change at its input
-reaches its output within four cycles of its clock, because the first sampling edge can go
+Two rules are used throughout. A level change at the input of a two-flop synchronizer
+reaches its output within three cycles of its clock, because the first sampling edge can go
 metastable and resolve to the old value. A reset that is held low for ``L`` cycles keeps the
-logic behind it in reset for at least ``L - 1`` cycles, because the same can happen at the
-assertion and not at the release.
+logic behind its three-flop synchronizer in reset for at least ``L - 1`` cycles, because the
+same can happen at the assertion and not at the release.
 
 Core reset
 ~~~~~~~~~~
@@ -525,44 +560,44 @@ in reset, in ``clk`` cycles:
 Step                                                                  Cycles
 ====================================================================  ==========
 core reset flag registered                                            1
-flag through the APB side's synchronizer (four ``pclk`` cycles)       40
+flag through the APB side's synchronizer (three ``pclk`` cycles)      30
 APB side clears its request on the next ``pclk`` edge                 10
-request through the core side's synchronizer                          4
-total                                                                 55
+request through the core side's synchronizer                          3
+total                                                                 44
 ====================================================================  ==========
 
-So the core logic must stay in reset for 55 cycles, and ``rst_n`` must be low for at least
-56. The pipelines need far less. The top's control state clears at the first edge and the
-slices' two cycles later, and every datapath register without a reset is qualified by a
-valid bit that has one. We specify 64 ``clk`` cycles, which leaves 8 cycles of margin. The
-figure holds for ``pclk`` at 100 MHz. With a slower ``pclk``, ``rst_n`` must be held for
-six ``pclk`` cycles instead.
+So the core logic must stay in reset for 44 cycles, and ``rst_n`` must be low for at least
+45. The pipelines need far less. The top's control state clears at the first edge and the
+slices' one cycle later, and every datapath register without a reset is qualified by a
+valid bit or by the APB handshake. We specify 64 ``clk`` cycles, which leaves 19 cycles of
+margin. The figure holds for ``pclk`` at 100 MHz. With a slower ``pclk``, ``rst_n`` must be
+held for six ``pclk`` cycles instead.
 
 APB reset
 ~~~~~~~~~
 
 When the APB side enters reset, the core side must see the APB reset flag, finish or drop
-the access it holds and lower its answer. The lowered answer must then have passed the APB
-side's synchronizer before the APB side leaves reset, or the APB side would end its next
-access on a stale answer. Counted from the ``pclk`` edge at which the APB logic first sees
-its reset, in ``pclk`` cycles:
+the access it holds and lower its acknowledge. The lowered acknowledge must then have passed
+the APB side's synchronizer before the APB side leaves reset, or the APB side would end its
+next access on a stale acknowledge. Counted from the ``pclk`` edge at which the APB logic
+first sees its reset, in ``pclk`` cycles:
 
 ====================================================================  ==========
 Step                                                                  Cycles
 ====================================================================  ==========
-flag into the core side, access finished, answer lowered and taken    1
-answer through the rest of the APB side's synchronizer                2
-total                                                                 3
+flag into the core side, access finished, acknowledge lowered, taken  1
+acknowledge through the second flop of the APB side's synchronizer    1
+total                                                                 2
 ====================================================================  ==========
 
-The flag takes up to four ``clk`` cycles through the core side's synchronizer, and the core
-side must lower its answer within four more, finishing any access it holds. The answer
-therefore falls about 3 to 8 ns after the APB side's synchronizer asserts the reset, and
-the next ``pclk`` edge, 2 ns or more later, takes it into the first flop of the answer's
-synchronizer cleanly. The APB logic must stay in reset for 3 cycles, and ``presetn`` must
-be low for at least 4 ``pclk`` cycles, which is the figure we specify. A ``presetn`` of 4
-cycles is also held over at least two clean ``pclk`` edges, so the synchronizer cannot miss
-it.
+The flag takes up to three ``clk`` cycles through the core side's synchronizer, and the
+core side lowers its acknowledge on the next edge, finishing any access it holds. The
+acknowledge therefore falls about 2 to 4 ns after the APB side's synchronizer asserts the
+reset, and the next ``pclk`` edge, 6 ns or more later, takes it into the first flop of the
+acknowledge's synchronizer cleanly. The APB logic must stay in reset for 2 cycles, and
+``presetn`` must be low for at least 3 ``pclk`` cycles. We specify 4, which leaves one cycle
+of margin. A ``presetn`` of 4 cycles is also held over at least two clean ``pclk`` edges,
+so the synchronizer cannot miss it.
 
 Both together
 ~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP SITES
 # Bumps cover the block at a 50 um pitch, as many columns and rows as lie
-# wholly on the die (10 x 5 on a 492 x 246 um block), centred on it, VDD where
+# wholly on the 483.89 x 241.92 um die (10 x 5), centred on it, VDD where
 # column plus row is even. Each site is a 16 um square; no pad is drawn, since
 # the kit caps M8 and M9 at 2 um, and its feed points are the M9 straps of its
 # net that run through the square (scripts/bump_sources.py lists them).
