@@ -44,7 +44,7 @@ module hsb_tb;
   localparam int BACKLOG_WRITERS    = 60;
   localparam int WALK_BURST         = 48;   // four for each lane
   localparam int SWEEP_PHASES       = 5;    // pclk phases, spread over one clk period
-  localparam int CORE_SWEEP_OFFSETS = 60;   // clk periods from the first access edge
+  localparam int CORE_SWEEP_OFFSETS = 45;   // clk periods from the first access edge, past the answer
   localparam int APB_SWEEP_OFFSETS  = 70;   // clk periods from the setup edge
   localparam int REFUSED_READS      = 8;    // tries while the APB side still sees the core reset
 
