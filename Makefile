@@ -201,7 +201,7 @@ $(SLICE_ROUTED_VIEWS)/$(SLICE)_%.lib: $(SLICE_ROUTED_VIEWS)/%.sha
 
 # RELEASE
 # The hand-off and the top's own checks keep their results in a folder named by the release.
-RELEASE := 1.4
+RELEASE := 1.5
 RELEASE_LAYOUT := $(TOP_LAYOUT)
 RELEASE_FINAL := $(BUILD)/$(TOP)/final
 RELEASE_SYNTH := $(TOP_SYNTH)/$(TOP).v

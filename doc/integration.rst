@@ -340,7 +340,7 @@ straight to the slices, as described below.
 Hand-off views
 --------------
 
-``make handoff`` puts every view of the release into ``build/release-1.4/handoff/`` with a
+``make handoff`` puts every view of the release into ``build/release-1.5/handoff/`` with a
 manifest that names the commit and each file's SHA-256. A checkout of an earlier release's
 commit builds that release's views in the same way. The views are made from the routed and repaired databases
 after the sign-off runs, since the IR reports come from them.
