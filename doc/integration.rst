@@ -337,6 +337,31 @@ of +10.8 ps in the slice and +12.5 ps at the top. The slices' function and timin
 pins are unchanged for the integrator. The timing views change on the scan ports that pass
 straight to the slices, as described below.
 
+Release 1.5 mends one APB case. A read that the core answered just before a core reset
+could end with ``apb_pslverr`` low and ``apb_prdata`` zero. It now returns the register's
+value, or ends with ``apb_pslverr`` high and zero data (*Tonasket-HSB interface*, APB
+access). Software needs no change. The slice is release 1.4's layout, and the top is laid
+out again on release 1.4's floorplan, pins and grid. The hand-off views compare with
+release 1.4's as follows:
+
+=============================================  =============================================
+View                                           Release 1.5 against release 1.4
+=============================================  =============================================
+``hsb_top.lef``                                identical, byte for byte
+bump plan (``hsb_top.bump_plan.csv``)          identical
+``hsb_slice.v``, ``hsb_slice.spef``            identical
+``hsb_top.gds``, ``hsb_top.v``,                new netlist and layout of the top
+``hsb_top.spef``
+``hsb_top_ss.lib``, ``_tt``, ``_ff``           new figures: over each table the scan ports
+                                               move by up to 270 ps at SS (their chains are
+                                               stitched again), the other ports by up to
+                                               117 ps at SS and 59 ps at FF
+``hsb_top.func.sdc``, ``hsb_top.shift.sdc``    the same budgets, counted from other
+                                               reference registers
+=============================================  =============================================
+
+At the constraints' own drive and load every port meets its budget in sign-off.
+
 Hand-off views
 --------------
 

@@ -209,3 +209,27 @@ Every own check passed in both runs, and the figures of both runs are equal. The
 that fails the release bars is the slice's mutant draw, 25 of 30 against 26: its five
 survivors change no slice output that the top can cause (``mutants.rst``), and it stays in
 ``signoff/pending``. Release 1.4 is not signed off.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit dfec377. A read that the core answered just before a core reset
+could end with ``apb_pslverr`` low and zero data, and it now returns the register's value
+or is refused. The fix keeps the core's answer register out of the reset, and the bench
+sweeps both resets across an access. The slice is release 1.4's layout, and the top was
+laid out again on release 1.4's floorplan, pins and grid. Its closing run gave
+(``signoff_ninth.rst``):
+
+=============  =====================================
+Level          Closing run
+=============  =====================================
+hsb_slice      ``SIGNOFF OPEN``, 28 passed, open:
+               mutants
+hsb_top        ``SIGNOFF OPEN``, 29 passed, open:
+               levels
+=============  =====================================
+
+Every own check passed. The top's setup at SS rose from +86.8 to +114.1 ps and its hold
+at FF from +12.5 to +13.3 ps, and the block's power from 70.82 to 71.03 mW. The slice's
+mutant draw, 25 of 30 against 26, stays in ``signoff/pending``, so release 1.5 is not
+signed off.

@@ -225,6 +225,24 @@ ingress input, 0.1 ps short of the specification's +10 ps. The top's ECO then ai
 ``slack`` run reads +86.8 ps and +12.5 ps. The closing run of release 1.4 rebuilt these
 layouts with the same netlists (``signoff_eighth.rst``).
 
+Top layout of release 1.5, commit dfec377 (4 threads)
+----------------------------------------------------
+
+The slice is release 1.4's, rebuilt to the same netlist, parasitics and DEF byte for byte.
+
+=====  =================================  ========  ========  =========  ========  =====  ========
+Level  Stage                              WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells
+=====  =================================  ========  ========  =========  ========  =====  ========
+top    clock tree                         +52.4     0         +11.1      n/a       n/a    n/a
+top    global route                       +13.5     0         -27.5      n/a       n/a    n/a
+top    repaired                           +98.5     0         +11.0      2 / 1     n/a    n/a
+top    routed                             +105.6    0         +7.7       n/a       0      n/a
+top    routed and repaired                +105.6    0         +16.6      n/a       0      24,636
+=====  =================================  ========  ========  =========  ========  =====  ========
+
+Sign-off's ``slack`` run on this layout reads +114.1 ps of setup at SS and +13.3 ps of hold
+at FF (``u_retire.spare`` into ``u_retire.md_data``).
+
 Sign-off runs
 -------------
 
@@ -234,4 +252,5 @@ release run of commit 838eb44, ``signoff_fourth.rst`` for the closing run and th
 runs of commit f1279cc, and ``signoff_fifth.rst`` for the closing run of release 1.1 and its
 release run, with their excerpts, ``signoff_sixth.rst`` for the closing run of release
 1.2 and its release runs, and ``signoff_seventh.rst`` and ``signoff_eighth.rst`` for the
-closing runs of releases 1.3 and 1.4, the latter with its release runs.
+closing runs of releases 1.3 and 1.4, the latter with its release runs, and
+``signoff_ninth.rst`` for release 1.5.
