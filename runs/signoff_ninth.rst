@@ -142,6 +142,9 @@ ir-compare          PASS        estimate over routed drop 1.82 (slice) and 2.50 
 handoff             PASS        18 files, manifest names commit dfec377
 ==================  ==========  ==========================================================
 
+CI on a clean clone of commit c8f4513 with an empty home folder, alone on the machine,
+passed ("15 passed, 0 failed") in 719 s.
+
 What was not run
 ----------------
 
