@@ -2087,7 +2087,7 @@ module hsb_tb;
     settings.vxlan_port2 = after;
   endtask
 
-  // A write and a read at every offset, the offsets shared out among the pclk phases as above
+  // A write and a read at every offset. Each pclk phase takes every fifth offset.
   task automatic test_reset_apb_sweep();
     logic [31:0] value;
     logic [31:0] previous;
